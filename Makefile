@@ -1,0 +1,94 @@
+include tools/tools.mk
+
+ifndef PDK_ROOT
+$(error PDK_ROOT is not set)
+endif
+
+TOP          := pec_cluster
+RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONFIG       := signoff/$(TOP).toml
+SIGNOFF_HOME := /opt/signoff
+
+# KIT
+KIT          := sky130_fd_sc_hd
+KIT_DIR      := $(PDK_ROOT)/sky130A/libs.ref/$(KIT)
+KIT_SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT_TECH_LEF := $(KIT_DIR)/techlef/$(KIT)__nom.tlef
+KIT_CELL_LEF := $(KIT_DIR)/lef/$(KIT).lef
+CORNERS      := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SLOW_CORNER  := ss_100C_1v60
+SRAMS        := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# BUILD AREAS
+CELLS     := build/cells
+SYNTH_DIR := build/synth
+SRAM_LIBS := $(SRAMS:%=$(CELLS)/%_TT_1p8V_25C.lib)
+SRAM_LEFS := $(SRAMS:%=$(CELLS)/%.lef)
+SYNTH_SDC := constraints/func.sdc
+NETLIST   := $(SYNTH_DIR)/$(TOP).synth.v
+
+# The early sign-off run takes the synthesized netlist until the layout include names its placed DEF
+EARLY_INPUT ?= $(NETLIST)
+
+.PHONY: all cells synth test-cells early bench clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# CONTENT STAMPS
+# A stamp holds the sha256 of its prerequisites and is rewritten only when one of them changes,
+# so the stage behind it runs on a change of content, not of date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# CELL LIST AND SRAM VIEWS
+CELL_VIEWS := $(CELLS)/dont_use.txt $(CELLS)/dont_use.tcl $(CELLS)/synth_dont_use.txt $(CELLS)/banned.txt \
+              $(CORNERS:%=$(CELLS)/$(KIT)__%.lib) $(SRAM_LIBS) $(SRAM_LEFS)
+
+$(CELLS)/inputs.stamp: scripts/cell_list.py scripts/sram_views.py $(CORNERS:%=$(KIT_DIR)/lib/$(KIT)__%.lib) \
+                       $(SRAMS:%=$(KIT_SRAM_DIR)/lib/%_TT_1p8V_25C.lib) $(SRAMS:%=$(KIT_SRAM_DIR)/lef/%.lef) FORCE
+	$(stamp)
+
+$(CELL_VIEWS) &: $(CELLS)/inputs.stamp
+	python3 scripts/cell_list.py --out $(CELLS) > $(CELLS)/cell_list.log
+	python3 scripts/sram_views.py --out $(CELLS) >> $(CELLS)/cell_list.log
+	grep -v '^      ' $(CELLS)/cell_list.log
+
+cells: $(CELL_VIEWS)
+
+# SYNTHESIS
+$(SYNTH_DIR)/inputs.stamp: design.json $(RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk \
+                           $(CELL_VIEWS) FORCE
+	$(stamp)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.stamp
+	$(call synthesize,$(SYNTH_DIR))
+
+$(SYNTH_DIR)/count.stamp: $(NETLIST) scripts/count_banned.py scripts/cell_list.py FORCE
+	$(stamp)
+
+$(SYNTH_DIR)/banned.log: $(SYNTH_DIR)/count.stamp
+	python3 scripts/count_banned.py $(NETLIST) > $@ || { cat $@; exit 1; }
+	cat $@
+
+synth: $(SYNTH_DIR)/banned.log
+
+include flow/layout.mk
+
+# TESTS AND SIGN-OFF
+test-cells:
+	bash tests/test_count_banned.sh
+
+early: $(EARLY_INPUT)
+	signoff run -j $(THREADS) $(CONFIG) --early $(EARLY_INPUT) --out build/signoff-early
+
+bench:
+	signoff run -j $(THREADS) $(CONFIG) --only design,bench --out build/signoff-bench
+
+clean::
+	rm -rf $(CELLS) $(SYNTH_DIR) build/signoff-early build/signoff-bench build/signoff-design
