@@ -370,8 +370,9 @@ AHB-Lite slave
 The slave decodes 16 KB. Every access must be a word (``ahb_size`` = 2) at an
 address that is a multiple of four. IDLE and BUSY transfers, and cycles with
 ``ahb_sel`` low, get a zero-wait OKAY. Every accepted transfer that reaches
-the core adds wait states until the core has answered, about four ``hclk``
-cycles. An ERROR is the usual two-cycle response (``ahb_resp`` 1 with
+the core adds wait states until the core has answered: six to ten ``hclk``
+cycles, since the request and the acknowledge each cross a two-stage
+synchronizer and a transfer waits for the previous acknowledge to fall. An ERROR is the usual two-cycle response (``ahb_resp`` 1 with
 ``ahb_readyout`` 0, then with ``ahb_readyout`` 1) and has no effect.
 
 .. list-table:: AHB map
@@ -487,3 +488,7 @@ handshake between ``hclk`` and ``clk``.
   completes with ERROR and has no effect, and a later one completes normally.
 * After its own reset each side ignores a request or acknowledge that is
   already high until it has seen it low.
+* For two ``hclk`` cycles after ``hresetn`` rises the fabric side has not yet
+  sampled ``rst_n``. A transfer to core space that starts in that time waits,
+  with ``ahb_readyout`` low, until it has. It then completes normally, or with
+  ERROR if the core is in reset.
