@@ -1,0 +1,358 @@
+Piemontite-PEC cluster plan
+===========================
+
+``pec_cluster`` is the packet engine cluster of the industrial router network
+processor. The chip has two clusters, one for each pair of gigabit ports. Each
+cluster takes 64-bit headers from an ingress stream, runs microcode on them in
+three barrel-threaded RV32I+Zbb engines, looks routes up in the neighbouring
+lookup block and sends the rewritten headers on an egress stream. An AHB-Lite
+slave on the fabric clock loads the microcode, enables the engines and reads
+the counters.
+
+The block is closed on sky130_fd_sc_hd at the ss 1.60 V 100 C corner at
+75 MHz, with the yield-approved cell list: no AND-OR-invert or OR-AND-invert
+gate of four or more inputs, no 4:1 mux, no 3-input XOR or XNOR, and nothing
+below drive strength 1. It is one flat level of about 36,000 cells and ten SRAM
+macros. What is seen at the ports and registers is specified in the interface
+specification, which this plan does not repeat.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - engine x3
+     - ``pec_engine``, ``pec_alu``
+     - Eight-stage pipeline, eight threads, PC table, instruction registers, two register-file copies
+   * - fetch crossbar
+     - ``pec_fetch``
+     - Two microcode banks with two read ports each, AHB access on port 0
+   * - header memory
+     - ``pec_hdr``
+     - Two banks, port 0 arbitration between engines and ingress, port 1 for egress, slot free list
+   * - ingress
+     - ``pec_ingress``
+     - Skid buffer, slot allocation, eight-word write buffer per bank, ready queue
+   * - egress
+     - ``pec_egress``
+     - Egress queue, port 1 reads, beat stream
+   * - lookup
+     - ``pec_lookup``
+     - Key and result registers per thread, request queue, park and wake-up
+   * - AHB slave
+     - ``pec_ahb``
+     - AHB-Lite protocol, decode, wait states
+   * - bridge
+     - ``pec_bridge``
+     - Four-phase request and acknowledge between ``hclk`` and ``clk``
+   * - registers
+     - ``pec_csr``
+     - Control, status and counters in the core domain
+   * - wrappers
+     - ``pec_sram_512x32``, ``pec_sram_256x32``, ``pec_sync``, ``pec_reset_sync``, ``pec_clock_gate``
+     - Macros, synchronizers and clock gates
+
+The engine count ``N_ENGINES`` is the sizing parameter of the top. Three
+engines give the ten macros (four 2 KB, six 1 KB). Two engines are supported
+with the same memories. Four would need a second pair of microcode banks,
+because four engines on four fetch ports lose several percent of their fetches,
+and twelve macros do not fit the outline.
+
+Engine pipeline
+---------------
+
+Each engine issues one instruction per cycle from its eight threads in strict
+rotation. A 3-bit slot counter selects the thread in S0, and stage ``k`` holds
+thread ``slot - k`` (mod 8). A thread issues every eighth cycle, so one
+instruction per thread is in flight and no bypass or interlock is needed. The
+next instruction of a thread reads its registers two cycles after the
+previous one has written them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0 TS
+     - Select the thread. Read its PC, instruction register, halted and parked bits. A bubble if the engine is disabled or the thread is halted or parked, a fetch-only slot if its instruction register is empty.
+   * - S1 ID
+     - Decode and immediate. Register-file read addresses ``{thread, rs1}`` to copy A and ``{thread, rs2}`` to copy B (port 1).
+   * - S2 RF
+     - Operands arrive after the falling edge and are registered, with x0 forced to 0.
+   * - S3 EX
+     - ALU, branch compare, next PC, link value, load and store address, error and halt decode.
+   * - S4 M1
+     - First attempt at the header memory. The single attempt at the I/O window. First fetch-ahead attempt.
+   * - S5 M2
+     - Second header attempt. Data of first attempts arrive. Second fetch attempt.
+   * - S6 M3
+     - Data of second attempts arrive. Load alignment. Third fetch attempt.
+   * - S7 WB
+     - Commit: both register-file copies (port 0), PC table and instruction register.
+
+- S7 is the only commit point. An instruction that replays changes nothing and
+  runs again in the thread's next slot. A halting instruction only sets the
+  thread's halted bit.
+- Fetch-ahead: once EX has the next PC, the engine fetches that word, in up to
+  three attempts in S4 to S6, and keeps it in the pipeline until S7. Each
+  engine sends one fetch request per cycle, oldest attempt first. A fetch that
+  loses all three attempts still lets its instruction commit: the instruction
+  register is marked empty and the thread's next slot only fetches. No fetch is
+  made for an instruction whose I/O attempt was refused in S4.
+- Header loads and stores get two attempts, S4 and S5, with S5's retry ahead of
+  a new S4 request. I/O operations get one attempt in S4, so a refused one is
+  known to replay before any fetch is sent.
+- The ALU and the branch resolve in S3 in one cycle. Adder, shifter, result mux
+  and the Zbb units are built from the restricted list, so synthesis has no
+  4:1 mux, no wide AOI or OAI and no 3-input XOR.
+- Disabling an engine stops issue in S0. The clock gate closes eight cycles
+  later, when the pipeline is empty. The parked bits and the wake-up logic sit
+  in ``pec_lookup`` on the free clock, so no response is lost to a stopped
+  engine clock. The register-file macros take the free clock and are deselected
+  by their chip selects.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port 0 (read/write)
+     - Port 1 (read)
+   * - microcode banks 0 and 1 (``u_fetch.u_bank0``, ``u_bank1``)
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - fetch, AHB reads and writes (AHB first)
+     - fetch
+   * - header banks 0 and 1 (``u_hdr.u_bank0``, ``u_bank1``)
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - engine loads and stores (engines first), ingress writes
+     - egress reads
+   * - register files A and B of each engine (``g_engine[e].u_engine.u_rf_a``, ``u_rf_b``)
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - write-back to both copies
+     - rs1 (A), rs2 (B)
+
+- Microcode: 1,024 words, word address ``PC[11:2]``, bank ``PC[2]``, row
+  ``PC[11:3]``. Writable over AHB only between a core reset and the first
+  engine enable, readable at any time.
+- Header memory: 32 slots of 128 bytes. Beat ``b`` of slot ``s`` is row
+  ``16*s + b`` of both banks, low word in bank 0.
+- Register files: address ``{thread, register}``. x0 is never written.
+- Every macro sits behind a wrapper. SRAM clocks are never gated.
+- Every SRAM gives its read data after the falling edge of the cycle that
+  follows the address. The data path from a macro output to its register is
+  therefore a half-cycle path, see `Timing budgets`_.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Setup / hold uncertainty
+   * - ``clk`` (core)
+     - 13.333 ns (75 MHz)
+     - 40 ns
+     - 0.40 / 0.05 ns
+   * - ``hclk`` (fabric)
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.60 / 0.05 ns
+
+The clocks are asynchronous in both modes. The functional crossings are the
+bridge's request and acknowledge, each through a two-stage synchronizer, the
+bridge's address, data and read-data registers, which are held stable while
+the handshake signal that qualifies them is high, and ``rst_n`` into the
+fabric domain, through a two-stage synchronizer. Every crossing is bounded by
+a maximum delay of one core period.
+
+Resets:
+
+- ``rst_n`` resets the core domain. It asserts asynchronously and is released
+  through ``u_core_rst``, a two-stage reset synchronizer on ``clk``. The fabric
+  side sees it through a plain two-stage synchronizer on ``hclk``.
+- ``hresetn`` resets the fabric domain directly. The AHB system releases it
+  synchronously to ``hclk``, so the slave can take a transfer in the first
+  cycle after the release. A release synchronizer would hold the slave in reset
+  for two more cycles, and an AHB-Lite slave cannot refuse the address phase
+  that the master, which shares ``hresetn``, may start in that cycle. Recovery
+  and removal are timed at the port.
+- Minimum lengths. ``rst_n`` must be low for at least 60 ns, three ``hclk``
+  cycles, so that the fabric-side synchronizer samples it low on at least two
+  edges and ends the bridge transfer in flight before the core leaves reset.
+  Three ``clk`` cycles (40 ns) are covered with it. ``hresetn`` must be low for
+  at least three ``hclk`` cycles (60 ns), which the AHB master and the
+  bridge's fabric side need to return to idle.
+- In ``shift`` mode the synchronized core reset is forced inactive by
+  ``scan_en``, and ``hresetn`` is held high by the tester. The synchronizer
+  stages are not on a chain.
+
+Modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 by case
+analysis, and only the chains are timed.
+
+Scan and clock gating
+---------------------
+
+Full scan with eight balanced chains per domain: ``scan_in_core[i]`` to
+``scan_out_core[i]`` on ``clk`` and ``scan_in_fab[i]`` to ``scan_out_fab[i]``
+on ``hclk``. The flops are swapped for their scan twins after the floorplan
+and stitched by location after the first global placement, with chain lengths
+within one flop. Each scan output is the AND of ``scan_en`` and the last flop
+of its chain, so it is 0 in ``func``. The scan ports stand in the RTL with
+the outputs tied low.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with the test enable on
+``scan_en``: one for each engine, behind ``pec_clock_gate``, and the gates that
+synthesis infers on register groups with a common enable (instruction, key
+and result registers).
+
+Timing budgets
+--------------
+
+Core period. 13.333 ns less 0.40 ns of uncertainty leaves 12.93 ns.
+
+SRAM half-cycle paths. The macros' read data follow the falling edge at
+6.667 ns by 0.38 to 0.53 ns in their typical-only Liberty. With the 10% derate
+that typical-only views take, the data arrive at about 7.25 ns. The capturing
+flop's setup at ss is about 0.15 ns, so about 5.5 ns remain for the wire and
+logic from the macro pin to the register. Every macro output therefore drives
+a register or a short mux within about 100 um of its pin. These figures rest
+on typical-only SRAM models and are estimates.
+
+Port budgets. Every port is registered inside the block. The ingress input
+delay of 6.0 ns leaves 6.9 ns for the skid buffer's input logic. The lookup
+ports, at 4.7 ns on both sides, leave 8.2 ns. No input reaches an output
+combinationally, because two budgets of 4.7 to 6.0 ns leave too little of
+13.3 ns.
+
+Throughput. The cluster must take one header every 24 cycles, which covers
+two gigabit ports at 64-byte frames. With 24 threads each thread has
+24 x 24 = 576 cycles for a header. A 64-instruction program takes 64 slots,
+512 cycles. ``LK_SEND`` parks the thread for five of its slots (40 cycles)
+with a 40-cycle lookup, so the thread issues again 48 cycles after the send.
+That leaves 24 cycles, three slots, for replays, empty fetches and queue waits.
+
+Header banks. Two banks over 24 cycles give 48 bank-cycles for each header.
+Ingress takes 16 (eight beats of two words). A program may make at most 16
+header loads and stores per header, so at most 32 of the 48 bank-cycles are
+used and a third is left for conflicts between engines. The workload program
+runs at that limit.
+
+Fetch ports. Three engines send at most one fetch each per cycle to four read
+ports in two banks. A bank is asked by all three engines for different words
+in about one cycle in four, and then one request waits. Three attempts make a
+lost fetch rare, and a lost fetch costs only one empty slot.
+
+Area. The ten macros cover 2.28 mm2. At about 36,000 cells of about 12 um2
+each the logic adds 0.43 mm2. The trial outline of 3200 x 2400 um with the
+notch removed is 6.30 mm2, which gives 43% utilization.
+
+Floorplan
+---------
+
+The outline is a 4:3 bounding box of width ``W`` and height ``H`` with the
+northeast notch cut out, 40% of the width by 45% of the height, for the route
+lookup block. The trial outline is 3200 x 2400 um with the notch at
+``x >= 1920``, ``y >= 1320``. At RTL freeze the outline is recomputed from the
+synthesized cells and the macros at 45% utilization over the L.
+
+The notch has no rows, no power grid and a placement and routing blockage on
+met1 to met5. The LEF view describes the L with an OVERLAP outline, so the
+lookup block can abut it.
+
+Macros are placed by the floorplan script relative to the outline's edges, so
+the same script serves the trial and the frozen outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left (trial outline, um)
+     - Reason
+   * - RF 0A, 0B
+     - MX
+     - (300, H-457.5), (840, H-457.5)
+     - North edge, read ports face engine 0 below
+   * - microcode 1, 0
+     - R0, MY
+     - (300, 1000), (1043.1, 1000)
+     - Centre, fetch crossbar around them
+   * - header 0, 1
+     - MX
+     - (60, 60), (803.1, 60)
+     - South edge, read port faces the egress pins, port 0 faces ingress and engines
+   * - RF 1A, 1B
+     - R0, MX
+     - (1800, 60), (1800, 640)
+     - Stacked, read ports face each other across engine 1's operand channel
+   * - RF 2A, 2B
+     - R0, MX
+     - (W-539.8, 60), (W-539.8, 640)
+     - Stacked at the east edge, read ports face each other across engine 2's operand channel
+
+- No macro is rotated by 90 degrees. The 1 KB macro's supply pins are met4
+  strips on its west and east sides, which the horizontal met5 straps cross
+  only in R0 and MX.
+- Channels of at least 60 um lie between macros and between a macro and the
+  edge, so every macro pin side can be reached and every row gets taps. No
+  signal crosses a macro, because the SRAMs obstruct met1 to met4 and met5
+  carries power only.
+- Logic regions: engine 0 between RF 0 and the microcode banks, engine 1
+  around RF 1, engine 2 around RF 2, the lookup unit at the inner corner of the
+  notch, AHB slave, bridge and registers along the west edge, ingress at the
+  west edge between its pins and the header banks, egress under the header
+  banks.
+
+Pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Segment (trial outline)
+     - Order
+   * - ingress ``ing_*``
+     - west
+     - y 1400 to 1850
+     - 
+   * - AHB, clocks and resets
+     - west
+     - y 250 to 1350
+     - 
+   * - scan
+     - west
+     - y 40 to 240
+     - 
+   * - egress ``egr_*``
+     - south
+     - x 100 to 1450
+     - 
+   * - lookup request ``lkq_*``
+     - notch edge x = 0.6 W (the lookup block's west edge)
+     - y 1340 to 1850
+     - south to north: valid, ready, tag, key
+   * - lookup response ``lkr_*``
+     - notch edge y = 0.55 H (the lookup block's south edge)
+     - x 0.6 W + 20 to 0.6 W + 580
+     - west to east: valid, tag, result
+
+Power
+-----
+
+The supplies are VPWR and VGND. The SRAMs' vccd1 and vssd1 join them. The grid
+has met1 rails, met4 vertical straps and met5 horizontal straps, which also
+cross the SRAMs' met4 supply pins. The block's supply pins are its met5
+straps. Static IR drop must stay within 3% per rail with 5 mW for each SRAM.
+In the chip the drop of the top-level grid adds to the block's own, so the 3%
+is the block's share.
