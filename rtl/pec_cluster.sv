@@ -129,7 +129,9 @@ module pec_cluster #(
     );
 
     assign io_grant[e] = ing_io_grant[e] | egr_io_grant[e] | free_io_grant[e] | lk_io_grant[e];
-    assign io_rdata[e] = ing_io_rdata | lk_io_rdata[e];
+    // Ingress answers one engine per cycle on a shared bus, so its data is
+    // gated by that engine's grant before joining the lookup unit's.
+    assign io_rdata[e] = (ing_io_rdata & {32{ing_io_grant[e]}}) | lk_io_rdata[e];
   end
 
   // MICROCODE AND FETCH CROSSBAR
