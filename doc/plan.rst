@@ -12,8 +12,10 @@ the counters.
 The block is closed on sky130_fd_sc_hd at the ss 1.60 V 100 C corner at
 75 MHz, with the yield-approved cell list: no AND-OR-invert or OR-AND-invert
 gate of four or more inputs, no 4:1 mux, no 3-input XOR or XNOR, and nothing
-below drive strength 1. It is one flat level of about 36,000 cells and ten SRAM
-macros. What is seen at the ports and registers is specified in the interface
+below drive strength 1. It is one flat level with ten SRAM macros. The requirements estimated
+36,000 cells. The first synthesis gave 20,300 (runs record r01), so the
+planned size is about 24,000 placed cells after scan, clock trees and repair.
+What is seen at the ports and registers is specified in the interface
 specification, which this plan does not repeat.
 
 Units
@@ -252,9 +254,13 @@ ports in two banks. A bank is asked by all three engines for different words
 in about one cycle in four, and then one request waits. Three attempts make a
 lost fetch rare, and a lost fetch costs only one empty slot.
 
-Area. The ten macros cover 2.28 mm2. At about 36,000 cells of about 12 um2
-each the logic adds 0.43 mm2. The trial outline of 3200 x 2400 um with the
-notch removed is 6.30 mm2, which gives 43% utilization.
+Area. The ten macros cover 2.28 mm2. The requirements' estimate of 36,000
+cells would have added 0.43 mm2 of logic. The first synthesis has 0.23 mm2 of
+cells, about 0.27 mm2 once scan, clock trees and repair are in. The trial
+outline of 3200 x 2400 um with the notch removed is 6.30 mm2, which gives 40%
+utilization. At RTL freeze the outline is shrunk to 45%, about 3040 x 2280 um,
+and the macro positions, taken from the edges, still keep every channel at
+60 um or more.
 
 Floorplan
 ---------
@@ -285,8 +291,8 @@ the same script serves the trial and the frozen outline.
      - North edge, read ports face engine 0 below
    * - microcode 1, 0
      - R0, MY
-     - (300, 1000), (1043.1, 1000)
-     - Centre, fetch crossbar around them
+     - (260, 1000), (1043.1, 1000)
+     - Centre, fetch crossbar around them. The 100 um channel between them carries the fetch buses (runs record r02)
    * - header 0, 1
      - MX
      - (60, 60), (803.1, 60)

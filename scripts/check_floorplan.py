@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import math
 import os
 import re
 import shutil
@@ -115,6 +114,8 @@ class Layout:
             direction = re.search(r"\+\s+DIRECTION\s+(\S+)", statement)
             entry = {"net": net, "special": "+ SPECIAL" in statement, "layer": None, "center": None,
                      "direction": direction.group(1) if direction else "INPUT"}
+            if placed and placed.group(3) != "N":
+                raise CheckError(f"pin {name} has orientation {placed.group(3)}, which this check does not turn")
             if layer and placed:
                 (x1, y1), (x2, y2) = [(int(a), int(b)) for a, b in POINT.findall(layer.group(2) + layer.group(3))]
                 entry["layer"] = layer.group(1)
@@ -124,7 +125,7 @@ class Layout:
         self.special_shapes = []
         for statement in self.section(text, "SPECIALNETS"):
             net = statement.split()[1]
-            for part in re.split(r"\bNEW\b|\+\s+ROUTED\b", statement)[1:]:
+            for part in re.split(r"\bNEW\b|\+\s+(?:ROUTED|FIXED|COVER)\b", statement)[1:]:
                 words = part.split()
                 layer, width = words[0], int(words[1]) / self.scale
                 points = [(None if x == "*" else int(x) / self.scale, None if y == "*" else int(y) / self.scale)
@@ -182,7 +183,7 @@ def path_pattern(path):
 MACROS = [
     ("g_engine.0.u_engine.u_rf_a.u_macro", "MX", lambda o: (300, o.h - 457.5)),
     ("g_engine.0.u_engine.u_rf_b.u_macro", "MX", lambda o: (840, o.h - 457.5)),
-    ("u_fetch.g_bank.1.u_bank.u_macro", "R0", lambda o: (300, 1000)),
+    ("u_fetch.g_bank.1.u_bank.u_macro", "R0", lambda o: (260, 1000)),
     ("u_fetch.g_bank.0.u_bank.u_macro", "MY", lambda o: (1043.1, 1000)),
     ("u_hdr.g_bank.0.u_bank.u_macro", "MX", lambda o: (60, 60)),
     ("u_hdr.g_bank.1.u_bank.u_macro", "MX", lambda o: (803.1, 60)),

@@ -1,0 +1,60 @@
+include flow/route_settings.mk
+
+PYTHON_EXE ?= python3
+
+.PHONY: cts route finish gds eco
+
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
+finish: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png
+eco: $(LAYOUT_DIR)/eco.gds
+
+# CONTENT STAMPS
+ROUTE_COMMON = $(FLOW_DIR)/route_settings.mk $(wildcard constraints/*.sdc) $(HOLD_LIB_FILES) $(STAGE_COMMON)
+ECO_SPEF = $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/$(SETUP_CORNER).spef $(ECO_SPEF_DIR)/$(HOLD_CORNER).spef)
+GDS_INPUTS = $(FLOW_DIR)/gds.py $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(GDS_FILES) $(KLAYOUT_TECH_FILE)
+
+STAMP_cts = $(FLOW_DIR)/cts.tcl $(LAYOUT_DIR)/placed.odb $(ROUTE_COMMON)
+STAMP_route = $(FLOW_DIR)/route.tcl $(LAYOUT_DIR)/cts.odb $(ROUTE_COMMON)
+STAMP_final = $(FLOW_DIR)/finish.tcl $(LAYOUT_DIR)/route.odb $(ROUTE_COMMON)
+STAMP_final_gds = $(LAYOUT_DIR)/final.def $(GDS_INPUTS)
+STAMP_eco = $(FLOW_DIR)/eco.tcl $(LAYOUT_DIR)/final.odb $(ROUTE_COMMON) $(ECO_SPEF)
+STAMP_eco_gds = $(LAYOUT_DIR)/eco.def $(GDS_INPUTS)
+
+$(LAYOUT_DIR)/stamps/cts.sum: $(LAYOUT_DIR)/placed.odb
+$(LAYOUT_DIR)/stamps/route.sum: $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_DIR)/stamps/final.sum: $(LAYOUT_DIR)/route.odb
+$(LAYOUT_DIR)/stamps/final_gds.sum: $(LAYOUT_DIR)/final.odb
+$(LAYOUT_DIR)/stamps/eco.sum: $(LAYOUT_DIR)/final.odb
+$(LAYOUT_DIR)/stamps/eco_gds.sum: $(LAYOUT_DIR)/eco.odb
+
+# STAGES
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/stamps/cts.sum
+	$(call run_stage,cts,cts)
+	$(PYTHON) scripts/count_banned.py $(LAYOUT_DIR)/cts.v
+
+# Route stops after global routing when it overflows or misses setup by more
+# than GLOBAL_ROUTE_SETUP_LIMIT, leaving global_route.odb and the congestion
+# report behind.
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/stamps/route.sum
+	$(call run_stage,route,route)
+	$(PYTHON) scripts/count_banned.py $(LAYOUT_DIR)/route.v
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/stamps/final.sum
+	$(call run_stage,finish,final)
+	$(PYTHON) scripts/count_banned.py $(LAYOUT_DIR)/final.v
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/stamps/eco.sum
+	$(call run_stage,eco,eco)
+	$(PYTHON) scripts/count_banned.py $(LAYOUT_DIR)/eco.v
+
+# GDS AND PICTURE
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/stamps/final_gds.sum
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py merge $(LAYOUT_DIR)/final.def $@
+
+$(LAYOUT_DIR)/eco.gds: $(LAYOUT_DIR)/stamps/eco_gds.sum
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py merge $(LAYOUT_DIR)/eco.def $@
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb $(FLOW_DIR)/gds.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(FLOW_DIR)/gds.py picture $(LAYOUT_DIR)/final.def $@

@@ -1,0 +1,33 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at ss_100C_1v60 in
+``func`` (setup) and ff_n40C_1v95 (hold) unless the record says otherwise.
+Figures that involve the SRAM macros rest on their typical-only Liberty and
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2, cells + macros)
+     - Record
+   * - r01
+     - 015ddd6
+     - synthesis
+     - +0.02 (synthesis estimate)
+     - 
+     - 
+     - 
+     - 
+     - 20,307
+     - 2,515,285
+     - `r01_first_synthesis.rst`
