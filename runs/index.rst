@@ -31,3 +31,14 @@ are estimates.
      - 20,307
      - 2,515,285
      - `r01_first_synthesis.rst`
+   * - r02
+     - d3d13fa
+     - detailed placement
+     - +1.009
+     - 0
+     - 
+     - 0.5% before the channel fix (trial)
+     - 
+     - 83,317 with 51,845 taps and end caps
+     - 2,689,000
+     - `r02_first_placement.rst`
