@@ -30,7 +30,7 @@ NETLIST   := $(SYNTH_DIR)/$(TOP).synth.v
 # The early sign-off run takes the synthesized netlist until the layout include names its placed DEF
 EARLY_INPUT ?= $(NETLIST)
 
-.PHONY: all cells synth test-cells early bench clean FORCE
+.PHONY: all cells synth test-cells early bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -92,3 +92,16 @@ bench:
 
 clean::
 	rm -rf $(CELLS) $(SYNTH_DIR) build/signoff-early build/signoff-bench build/signoff-design
+
+# CONTINUOUS INTEGRATION
+# Each check runs in its own make call, so one failure does not hide the others.
+CI_CHECKS = test-cells bench ci-flow eqcheck test-eqcheck early
+
+ci:
+	@pass=0; fail=0; \
+	for check in $(CI_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "CI check failed: $$check"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0

@@ -1,5 +1,8 @@
 include flow/settings.mk
 
+# The equivalence check in CI proves the last netlist of the CI flow.
+CI_NETLIST = build/layout/placed.v
+
 export FLOW_DIR = flow
 export LAYOUT_DIR = build/layout
 OPENROAD ?= openroad
