@@ -25,3 +25,4 @@ endef
 # PLACE AND ROUTE, SIMULATION, EQUIVALENCE
 # The layout include sets the commands that it runs with $(PNR), and the benches and proofs theirs.
 include tools/eqcheck.mk
+include tools/sim.mk
