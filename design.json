@@ -29,10 +29,23 @@
   "bench": {
     "top": "pec_tb",
     "files": ["tb/pec_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_min",
+      "+test=ahb",
+      "+test=queues",
+      "+test=poll",
+      "+test=disable",
+      "+test=latency",
+      "+test=isa",
+      "+test=stress"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pec_model.py",

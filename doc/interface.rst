@@ -198,7 +198,8 @@ Every slot is always in exactly one of these states:
      - after egress has read its last beat
 
 Ingress takes the lowest-numbered free slot. A header that arrives with no
-free slot waits: ``ing_ready`` stays 0 until a slot is freed. The hardware
+free slot waits. Its first two beats are taken into the input buffer, and
+then ``ing_ready`` stays 0 until a slot is freed. The hardware
 does not check ownership. Microcode that sends or frees a slot it does not own
 breaks these rules, and the result is undefined.
 

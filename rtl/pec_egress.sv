@@ -151,8 +151,12 @@ module pec_egress #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       egr_valid <= 1'b0;
+      egr_last <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
+      if (output_free && (skid_valid || read_valid)) begin
+        egr_last <= skid_valid ? skid_last : read_last;
+      end
       if (output_free) begin
         egr_valid <= skid_valid || read_valid;
         skid_valid <= skid_valid && read_valid;
@@ -168,7 +172,6 @@ module pec_egress #(
   always_ff @(posedge clk) begin
     if (output_free && (skid_valid || read_valid)) begin
       egr_data <= skid_valid ? skid_data : rd_data;
-      egr_last <= skid_valid ? skid_last : read_last;
     end
     if (read_valid && (skid_valid || !output_free)) begin
       skid_data <= rd_data;
