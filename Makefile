@@ -88,7 +88,7 @@ early: $(EARLY_INPUT)
 	signoff run -j $(THREADS) $(CONFIG) --early $(EARLY_INPUT) --out build/signoff-early
 
 bench:
-	signoff run -j $(THREADS) $(CONFIG) --only design,bench --out build/signoff-bench
+	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 clean::
 	rm -rf $(CELLS) $(SYNTH_DIR) build/signoff-early build/signoff-bench build/signoff-design

@@ -250,7 +250,9 @@
     case (kind_of_transfer)
       0: background_access(1'b1, word, new_value);
       1: background_access(1'b0, ID, 'x);
-      2: background_access(1'b1, CTRL, 0);
+      // With a core reset the write must leave no trace: a bridge that
+      // replayed it after the reset would leave engine 0 enabled.
+      2: background_access(1'b1, CTRL, core ? 32'h1 : 32'h0);
       default: background_access(1'b0, word, 'x);
     endcase
     @(posedge hclk);
@@ -310,6 +312,17 @@
                      kind, first_cycle_checks[kind]));
       if (first_cycle_checks[kind] == 0)
         fail($sformatf("reset kind %0d: no offset left the bus free for a transfer in the first cycle", kind));
+    end
+
+    // fine sweep of a core reset over one CTRL write, which must leave CTRL
+    // at 0 wherever the reset falls, executed before it or refused
+    for (int offset = 0; offset < 96; offset++) begin
+      background_access(1'b1, CTRL, 32'h1);
+      #(2.5 * offset);
+      apply_reset(1'b1, 1'b0, 60.0);
+      wait_background($sformatf("CTRL write with a core reset %0.1f ns in", 2.5 * offset));
+      repeat (3) @(posedge hclk);
+      expect_reg(CTRL, 0, $sformatf("CTRL after a core reset %0.1f ns into its write", 2.5 * offset));
     end
 
     // hresetn ends while the core stays in reset
