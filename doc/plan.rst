@@ -255,21 +255,28 @@ in about one cycle in four, and then one request waits. Three attempts make a
 lost fetch rare, and a lost fetch costs only one empty slot.
 
 Area. The ten macros cover 2.28 mm2. The requirements' estimate of 36,000
-cells would have added 0.43 mm2 of logic. The first synthesis has 0.23 mm2 of
-cells, about 0.27 mm2 once scan, clock trees and repair are in. The trial
-outline of 3200 x 2400 um with the notch removed is 6.30 mm2, which gives 40%
-utilization. At RTL freeze the outline is shrunk to 45%, about 3040 x 2280 um,
-and the macro positions, taken from the edges, still keep every channel at
-60 um or more.
+cells would have added 0.43 mm2 of logic. The synthesized netlist has
+0.23 mm2 of cells, so the frozen outline (see `Floorplan`_) is smaller than
+the trial one, and the macro positions, taken from the edges, still keep every
+channel at 60 um or more.
 
 Floorplan
 ---------
 
 The outline is a 4:3 bounding box of width ``W`` and height ``H`` with the
 northeast notch cut out, 40% of the width by 45% of the height, for the route
-lookup block. The trial outline is 3200 x 2400 um with the notch at
-``x >= 1920``, ``y >= 1320``. At RTL freeze the outline is recomputed from the
-synthesized cells and the macros at 45% utilization over the L.
+lookup block. The trial outline was 3200 x 2400 um. The frozen outline is
+3015.30 x 2261.50 um, with the notch at ``x >= 1809.18``, ``y >= 1243.825``.
+
+The frozen outline comes from the synthesized netlist at RTL freeze (commit
+0f79e45, run r03): 2,515,650 um2 of cells and macros, of which the macros are
+2,282,430 um2. At 45% utilization over the L this needs an L of 5.590 mm2,
+which is 82% of the bounding box (1 - 0.40 x 0.45), so the box is 6.817 mm2
+and its 4:3 sides are 3014.96 x 2261.22 um. We round W up to a multiple of
+five sites (0.46 um), so that 0.6 W falls on the site grid, and H to the
+nearest 0.5 um. The L is then 5.592 mm2, and the synthesized cells and macros
+fill 45.0% of it. After placement, with taps and repair buffers, the figure is
+47.9%.
 
 The notch has no rows, no power grid and a placement and routing blockage on
 met1 to met5. The LEF view describes the L with an OVERLAP outline, so the
@@ -283,7 +290,7 @@ the same script serves the trial and the frozen outline.
 
    * - Macro
      - Orientation
-     - Lower left (trial outline, um)
+     - Lower left (um)
      - Reason
    * - RF 0A, 0B
      - MX
@@ -291,8 +298,8 @@ the same script serves the trial and the frozen outline.
      - North edge, read ports face engine 0 below
    * - microcode 1, 0
      - R0, MY
-     - (260, 1000), (1043.1, 1000)
-     - Centre, fetch crossbar around them. The 100 um channel between them carries the fetch buses (runs record r02)
+     - (190, 1000), (973.1, 1000)
+     - Centre, fetch crossbar around them. The 100 um channel between them carries the fetch buses (runs record r02), and bank 0 keeps 150 um from the notch at the frozen outline (r03)
    * - header 0, 1
      - MX
      - (60, 60), (803.1, 60)
@@ -319,22 +326,23 @@ the same script serves the trial and the frozen outline.
   west edge between its pins and the header banks, egress under the header
   banks.
 
-Pins:
+Pins are placed on segments taken from the outline's edges. The figures in
+parentheses are those of the frozen outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Edge
-     - Segment (trial outline)
+     - Segment
      - Order
    * - ingress ``ing_*``
      - west
-     - y 1400 to 1850
+     - y 0.55 H + 80 to H - 550 (1323.8 to 1711.5)
      - 
    * - AHB, clocks and resets
      - west
-     - y 250 to 1350
+     - y 250 to 0.55 H + 30 (1273.8)
      - 
    * - scan
      - west
@@ -346,11 +354,11 @@ Pins:
      - 
    * - lookup request ``lkq_*``
      - notch edge x = 0.6 W (the lookup block's west edge)
-     - y 1340 to 1850
+     - y 0.55 H + 20 to H - 550 (1263.8 to 1711.5)
      - south to north: valid, ready, tag, key
    * - lookup response ``lkr_*``
      - notch edge y = 0.55 H (the lookup block's south edge)
-     - x 0.6 W + 20 to 0.6 W + 580
+     - x 0.6 W + 20 to 0.6 W + 580 (1829.2 to 2389.2)
      - west to east: valid, tag, result
 
 Power

@@ -74,8 +74,8 @@ set sram_1k sky130_sram_1kbyte_1rw1r_32x256_8
 set macro_plan [list \
   [list g_engine.0.u_engine.u_rf_a.u_macro $sram_1k MX {300}         {$H - 457.5}] \
   [list g_engine.0.u_engine.u_rf_b.u_macro $sram_1k MX {840}         {$H - 457.5}] \
-  [list u_fetch.g_bank.1.u_bank.u_macro    $sram_2k R0 {260}         {1000}] \
-  [list u_fetch.g_bank.0.u_bank.u_macro    $sram_2k MY {1043.1}      {1000}] \
+  [list u_fetch.g_bank.1.u_bank.u_macro    $sram_2k R0 {190}         {1000}] \
+  [list u_fetch.g_bank.0.u_bank.u_macro    $sram_2k MY {973.1}       {1000}] \
   [list u_hdr.g_bank.0.u_bank.u_macro      $sram_2k MX {60}          {60}] \
   [list u_hdr.g_bank.1.u_bank.u_macro      $sram_2k MX {803.1}       {60}] \
   [list g_engine.1.u_engine.u_rf_a.u_macro $sram_1k R0 {1800}        {60}] \

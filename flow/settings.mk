@@ -20,8 +20,8 @@ export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_FILE = $(PLATFORM_DIR)/make_tracks.tcl
 
 # FLOORPLAN
-export DIE_WIDTH = 3200
-export DIE_HEIGHT = 2400
+export DIE_WIDTH = 3015.30
+export DIE_HEIGHT = 2261.50
 export NOTCH_WIDTH_RATIO = 0.40
 export NOTCH_HEIGHT_RATIO = 0.45
 export CORE_MARGIN = 5.44

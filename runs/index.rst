@@ -42,3 +42,14 @@ are estimates.
      - 83,317 with 51,845 taps and end caps
      - 2,689,000
      - `r02_first_placement.rst`
+   * - r03
+     - 0f79e45
+     - detailed placement, frozen outline
+     - +0.955
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r03_rtl_freeze_outline.rst`

@@ -183,8 +183,8 @@ def path_pattern(path):
 MACROS = [
     ("g_engine.0.u_engine.u_rf_a.u_macro", "MX", lambda o: (300, o.h - 457.5)),
     ("g_engine.0.u_engine.u_rf_b.u_macro", "MX", lambda o: (840, o.h - 457.5)),
-    ("u_fetch.g_bank.1.u_bank.u_macro", "R0", lambda o: (260, 1000)),
-    ("u_fetch.g_bank.0.u_bank.u_macro", "MY", lambda o: (1043.1, 1000)),
+    ("u_fetch.g_bank.1.u_bank.u_macro", "R0", lambda o: (190, 1000)),
+    ("u_fetch.g_bank.0.u_bank.u_macro", "MY", lambda o: (973.1, 1000)),
     ("u_hdr.g_bank.0.u_bank.u_macro", "MX", lambda o: (60, 60)),
     ("u_hdr.g_bank.1.u_bank.u_macro", "MX", lambda o: (803.1, 60)),
     ("g_engine.1.u_engine.u_rf_a.u_macro", "R0", lambda o: (1800, 60)),
