@@ -53,3 +53,14 @@ are estimates.
      - 
      - 
      - `r03_rtl_freeze_outline.rst`
+   * - r04
+     - d942ada
+     - RTL bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r04_bench_coverage_mutants.rst`
