@@ -22,7 +22,12 @@ define synthesize
 	grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
 endef
 
-# PLACE AND ROUTE, SIMULATION, EQUIVALENCE
+# PLACE AND ROUTE
+# The clock tree builder of the layout tool bounds the skew by an option of
+# its own, which OpenROAD's command lacks. The clock tree stage passes it on.
+export PNR_CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW)
+
+# SIMULATION, EQUIVALENCE
 # The layout include sets the commands that it runs with $(PNR), and the benches and proofs theirs.
 include tools/eqcheck.mk
 include tools/sim.mk
