@@ -20,8 +20,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 read_constraints
 
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# CELL LIST
 foreach cell [concat $::env(CTS_ROOT_BUFFER) $::env(CTS_BUFFERS)] {
   if {$cell in $dont_use_cells} {
     error "clock tree cell $cell is not on the allowed cell list"
@@ -29,12 +29,14 @@ foreach cell [concat $::env(CTS_ROOT_BUFFER) $::env(CTS_BUFFERS)] {
 }
 
 # TREE
+# The bound on skew is an option of the place-and-route tool alone, so the
+# tools include passes it in PNR_CTS_OPTIONS, made from CTS_MAX_SKEW.
 set_placement_padding -masters [get_lib_cells -quiet */sky130_fd_sc_hd__conb_1] -left 1 -right 1
 estimate_parasitics -placement
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  {*}$::env(PNR_CTS_OPTIONS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
@@ -47,7 +49,13 @@ read_constraints
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+# Case analysis holds scan_en in both modes and hides its tree from repair,
+# but sign-off still holds the tree's slews to the limit. The port is freed
+# for the design repair, and the SDC is read again after it.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+read_constraints
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
@@ -84,17 +92,8 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN ENABLE
-# The stitch step built a buffer tree on scan_en. Repair leaves case-analysis
-# nets alone, so every net of that tree must still be within the fanout.
-proc output_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
+# The stitch step built a buffer tree on scan_en, and every net of it must
+# still be within the fanout after repair.
 set widest 0
 set queue [list [[$block findBTerm scan_en] getNet]]
 while {[llength $queue]} {
@@ -106,9 +105,13 @@ while {[llength $queue]} {
     }
     incr loads
     set inst [$iterm getInst]
-    set output [output_pin $inst]
-    if {[regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
-      lappend queue [$output getNet]
+    if {![regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
     }
   }
   set widest [expr {max($widest, $loads)}]
@@ -142,7 +145,7 @@ foreach {check corner} [list max $setup_corner min $hold_corner] {
   foreach end $ends {
     set tns [expr {$tns + [$end slack]}]
   }
-  set worst [lindex [find_timing_paths -path_delay $check -scenes $corner] 0]
+  set worst [lindex [find_timing_paths -path_delay $check -scenes $corner -sort_by_slack] 0]
   set line [format "%-5s %-14s wns %8.3f  tns %10.3f  violators %d" \
     [expr {$check eq "max" ? "setup" : "hold"}] $corner \
     [expr {[$worst slack] * 1e9}] [expr {$tns * 1e9}] [llength $ends]]

@@ -2,6 +2,11 @@ source $::env(FLOW_DIR)/load.tcl
 load_stage scan_stitch
 read_constraints
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, after stitching so that the
+# scan ports are included, and the outside driver and load see one small pin.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

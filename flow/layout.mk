@@ -110,3 +110,4 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def $(FLOW_DIR)/picture.tcl
 
 clean::
 	rm -rf $(LAYOUT_DIR)
+include flow/route.mk

@@ -15,7 +15,7 @@ ROUTE_COMMON = $(FLOW_DIR)/route_settings.mk $(wildcard constraints/*.sdc) $(HOL
 ECO_SPEF = $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/$(SETUP_CORNER).spef $(ECO_SPEF_DIR)/$(HOLD_CORNER).spef)
 GDS_INPUTS = $(FLOW_DIR)/gds.py $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(GDS_FILES) $(KLAYOUT_TECH_FILE)
 
-STAMP_cts = $(FLOW_DIR)/cts.tcl $(LAYOUT_DIR)/placed.odb $(ROUTE_COMMON)
+STAMP_cts = $(FLOW_DIR)/cts.tcl $(LAYOUT_DIR)/placed.odb tools/tools.mk $(ROUTE_COMMON)
 STAMP_route = $(FLOW_DIR)/route.tcl $(LAYOUT_DIR)/cts.odb $(ROUTE_COMMON)
 STAMP_final = $(FLOW_DIR)/finish.tcl $(LAYOUT_DIR)/route.odb $(ROUTE_COMMON)
 STAMP_final_gds = $(LAYOUT_DIR)/final.def $(GDS_INPUTS)
@@ -35,19 +35,20 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/stamps/cts.sum
 	$(PYTHON) scripts/count_banned.py $(LAYOUT_DIR)/cts.v
 
 # Route stops after global routing when it overflows or misses setup by more
-# than GLOBAL_ROUTE_SETUP_LIMIT, leaving global_route.odb and the congestion
-# report behind.
+# than GLOBAL_ROUTE_SETUP_LIMIT. It then leaves global_route.odb, the
+# congestion report and map, and a picture of the placement.
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/stamps/route.sum
-	$(call run_stage,route,route)
+	$(call run_stage,route,route) || { test ! -f $(LAYOUT_DIR)/global_route.def || \
+	  $(PYTHON_EXE) $(FLOW_DIR)/gds.py picture $(LAYOUT_DIR)/global_route.def $(LAYOUT_DIR)/global_route.png; exit 1; }
 	$(PYTHON) scripts/count_banned.py $(LAYOUT_DIR)/route.v
 
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/stamps/final.sum
 	$(call run_stage,finish,final)
-	$(PYTHON) scripts/count_banned.py $(LAYOUT_DIR)/final.v
+	$(PYTHON) scripts/count_banned.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.def
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/stamps/eco.sum
 	$(call run_stage,eco,eco)
-	$(PYTHON) scripts/count_banned.py $(LAYOUT_DIR)/eco.v
+	$(PYTHON) scripts/count_banned.py $(LAYOUT_DIR)/eco.v $(LAYOUT_DIR)/eco.def
 
 # GDS AND PICTURE
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/stamps/final_gds.sum
@@ -57,4 +58,4 @@ $(LAYOUT_DIR)/eco.gds: $(LAYOUT_DIR)/stamps/eco_gds.sum
 	$(PYTHON_EXE) $(FLOW_DIR)/gds.py merge $(LAYOUT_DIR)/eco.def $@
 
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb $(FLOW_DIR)/gds.py
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(FLOW_DIR)/gds.py picture $(LAYOUT_DIR)/final.def $@
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py picture $(LAYOUT_DIR)/final.def $@

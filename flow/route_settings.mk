@@ -15,10 +15,12 @@ export SRAM_CLOCK_PINS = clk0 clk1
 export SRAM_CLOCK_WINDOW = 0.3
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.10
+export REPAIR_SLEW_MARGIN = 20
+export REPAIR_CAP_MARGIN = 20
 
 # GLOBAL ROUTE
 export MIN_CLOCK_ROUTING_LAYER = met3
-export ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.15 met4 0.15
+export ROUTING_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.2 met4 0.2
 export GLOBAL_ROUTE_SETUP_LIMIT = -0.7
 
 # ANTENNAS
@@ -27,7 +29,6 @@ export ANTENNA_RATIO_MARGIN = 30
 
 # DETAILED ROUTE
 export DETAIL_ROUTE_ITERATIONS = 64
-export DETAIL_ROUTE_TIME_LIMIT = 5400
 export DETAIL_ROUTE_SEED = 0
 
 # FINISH
@@ -42,8 +43,11 @@ export GDS_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc
                    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
 # ECO
-# Folder of sign-off's extracted parasitics, one CORNER.spef each; left empty,
-# the ECO times on global-route estimates.
+# Folder of sign-off's extracted parasitics, with a CORNER.spef for each
+# corner. When it is empty, the ECO extracts its own.
 export ECO_SPEF_DIR ?=
+# The ECO mends misses only, so its margins stay small.
+export ECO_SETUP_MARGIN = 0.0
+export ECO_HOLD_MARGIN = 0.02
 export ECO_HOLD_BUFFER = sky130_fd_sc_hd__dlygate4sd3_1
 export ECO_HOLD_BUFFER_LIMIT = 200
