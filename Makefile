@@ -79,6 +79,7 @@ $(SYNTH_DIR)/banned.log: $(SYNTH_DIR)/count.stamp
 synth: $(SYNTH_DIR)/banned.log
 
 include flow/layout.mk
+include flow/checks.mk
 
 # TESTS AND SIGN-OFF
 test-cells:
@@ -95,7 +96,7 @@ clean::
 
 # CONTINUOUS INTEGRATION
 # Each check runs in its own make call, so one failure does not hide the others.
-CI_CHECKS = test-cells bench ci-flow eqcheck test-eqcheck early
+CI_CHECKS = test-cells bench ci-flow eqcheck test-eqcheck early scan-shift test-scan-shift pin-order test-pin-order
 
 ci:
 	@pass=0; fail=0; \

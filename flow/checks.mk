@@ -1,0 +1,121 @@
+include tools/checks_sim.mk
+
+CHECKS_DIR     := build/checks
+CHECKS_LAYOUT  := build/layout
+CHECKS_THREADS := 4
+CHECKS_CLOCKS  := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+
+# INPUTS
+# The checks take the layout as it stands and never build it, so that a
+# check does not start the placement or routing stages. The routed netlist
+# and DEF are taken once they exist, else the placed ones.
+CHECKS_NETLIST    ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/final.v) $(CHECKS_LAYOUT)/placed.v)
+SCAN_CHAIN_REPORT ?= $(CHECKS_LAYOUT)/reports/scan_chains.rpt
+PIN_ORDER_DEF     ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/final.def) $(CHECKS_LAYOUT)/placed.def)
+CLOCK_DEF         ?= $(firstword $(wildcard $(CHECKS_LAYOUT)/final.def $(CHECKS_LAYOUT)/cts.def build/route_scratch/cts.def))
+CLOCK_SDC         ?= constraints/func.sdc
+CLOCK_TOOL        ?= $(PNR)
+
+# Parasitics of a routed DEF sit beside it as NAME_CORNER.spef. Without
+# them the report estimates wires from the placement.
+CLOCK_SPEF_SETUP ?= $(wildcard $(CLOCK_DEF:.def=_$(SETUP_CORNER).spef))
+CLOCK_SPEF_HOLD  ?= $(wildcard $(CLOCK_DEF:.def=_$(HOLD_CORNER).spef))
+
+# Ports whose registers do not count as port registers in the clock report
+CLOCK_PORT_EXCLUDE ?= rst_n hresetn scan_*
+
+.PHONY: scan-shift pin-order clock-report test-own-checks test-scan-shift test-pin-order test-clock-report
+
+define need_file
+	@test -f "$(1)" || { echo "$(2): $(1) is missing, run the layout stage that makes it first"; exit 1; }
+endef
+
+# SCAN SHIFT
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+scan-shift:
+	$(call need_file,$(CHECKS_NETLIST),scan shift)
+	$(call need_file,$(SCAN_CHAIN_REPORT),scan shift)
+	python3 scripts/scan_shift.py prepare $(CHECKS_NETLIST) --chains $(SCAN_CHAIN_REPORT) --out $(SCAN_DIR)
+	$(call simulate_scan,$(SCAN_DIR))
+	python3 scripts/scan_shift.py check $(SCAN_DIR) --report $(SCAN_DIR)/report.txt
+
+# NOTCH PIN ORDER
+# With PIN_ORDER_RUN set, the table in doc/integration.rst is rewritten from
+# the DEF and names that run.
+PIN_ORDER_RUN ?=
+
+pin-order:
+	$(call need_file,$(PIN_ORDER_DEF),pin order)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/pin_order.py $(PIN_ORDER_DEF) --report $(CHECKS_DIR)/pin_order.rpt \
+	  $(if $(PIN_ORDER_RUN),--rst doc/integration.rst --run $(PIN_ORDER_RUN))
+
+# CLOCK SKEW AND INSERTION DELAY
+# $(call clock_session,DEF,SDC,CORNER,LIBERTY,SPEF,REPORT) times one corner
+# and leaves the session's exit code beside the report.
+CLOCK_DIR := $(CHECKS_DIR)/clock
+CLOCK_TIMEOUT ?= 900
+
+define clock_session
+	@mkdir -p $(dir $(6))
+	CLOCK_DEF=$(1) CLOCK_SDC=$(2) CLOCK_CORNER=$(3) CLOCK_LIBS="$(4)" CLOCK_SPEF="$(5)" CLOCK_REPORT=$(6) \
+	CLOCK_PORT_EXCLUDE="$(CLOCK_PORT_EXCLUDE)" \
+	  timeout $(CLOCK_TIMEOUT) $(CLOCK_TOOL) -threads $(CHECKS_THREADS) -no_init -no_splash -exit -log $(6:.rpt=.log) \
+	  scripts/clock_report.tcl > /dev/null 2>&1; echo $$? > $(6:.rpt=.exit)
+endef
+
+clock-report:
+	@test -n "$(CLOCK_DEF)" || { echo "clock report: no DEF after clock tree synthesis, set CLOCK_DEF"; exit 1; }
+	$(call need_file,$(CLOCK_DEF),clock report)
+	rm -rf $(CLOCK_DIR)
+	$(call clock_session,$(CLOCK_DEF),$(CLOCK_SDC),$(SETUP_CORNER),$(SETUP_LIB_FILES),$(CLOCK_SPEF_SETUP),$(CLOCK_DIR)/$(SETUP_CORNER).rpt)
+	$(call clock_session,$(CLOCK_DEF),$(CLOCK_SDC),$(HOLD_CORNER),$(HOLD_LIB_FILES),$(CLOCK_SPEF_HOLD),$(CLOCK_DIR)/$(HOLD_CORNER).rpt)
+	python3 scripts/clock_report.py $(CLOCK_DIR)/$(SETUP_CORNER).rpt $(CLOCK_DIR)/$(HOLD_CORNER).rpt \
+	  $(CHECKS_CLOCKS:%=--clock %) --report $(CLOCK_DIR)/clock_report.txt
+
+# TESTS ON BAD INPUTS
+# Each bad input is made from the current layout under build/checks and
+# must fail its check with the expected finding.
+test-own-checks: test-scan-shift test-pin-order test-clock-report
+
+SCAN_MUTANT_DIR := $(CHECKS_DIR)/scan_mutant
+
+test-scan-shift:
+	$(call need_file,$(CHECKS_NETLIST),scan shift test)
+	$(call need_file,$(SCAN_CHAIN_REPORT),scan shift test)
+	rm -rf $(SCAN_MUTANT_DIR)
+	python3 tests/cases/scan/mutant.py write $(CHECKS_NETLIST) $(SCAN_MUTANT_DIR)/mutant.v --chains $(SCAN_CHAIN_REPORT)
+	python3 scripts/scan_shift.py prepare $(SCAN_MUTANT_DIR)/mutant.v --chains $(SCAN_CHAIN_REPORT) --out $(SCAN_MUTANT_DIR)
+	$(call simulate_scan,$(SCAN_MUTANT_DIR))
+	python3 scripts/scan_shift.py check $(SCAN_MUTANT_DIR) --report $(SCAN_MUTANT_DIR)/report.txt > /dev/null; \
+	  echo $$? > $(SCAN_MUTANT_DIR)/check.exit
+	python3 tests/cases/scan/mutant.py verify $(SCAN_MUTANT_DIR)/report.txt $(SCAN_MUTANT_DIR)/check.exit
+
+test-pin-order:
+	$(call need_file,$(PIN_ORDER_DEF),pin order test)
+	python3 scripts/pin_order.py $(PIN_ORDER_DEF) --mutations tests/cases/pin_order/mutations.tsv --work $(CHECKS_DIR)
+
+# The placed layout has no clock tree, and constraints that only create the
+# clocks leave them ideal. The last test drops a row from the first report.
+CLOCK_TEST_DIR := $(CHECKS_DIR)/clock_test
+CLOCK_TEST_DEF ?= $(CHECKS_LAYOUT)/placed.def
+
+test-clock-report:
+	$(call need_file,$(CLOCK_TEST_DEF),clock report test)
+	rm -rf $(CLOCK_TEST_DIR)
+	mkdir -p $(CLOCK_TEST_DIR)
+	grep '^create_clock' $(CLOCK_SDC) > $(CLOCK_TEST_DIR)/ideal.sdc
+	$(call clock_session,$(CLOCK_TEST_DEF),$(CLOCK_SDC),$(SETUP_CORNER),$(SETUP_LIB_FILES),,$(CLOCK_TEST_DIR)/no_tree.rpt)
+	python3 scripts/clock_report.py $(CLOCK_TEST_DIR)/no_tree.rpt $(CHECKS_CLOCKS:%=--clock %) --expect 'has no built tree' \
+	  > $(CLOCK_TEST_DIR)/no_tree.txt || { cat $(CLOCK_TEST_DIR)/no_tree.txt; exit 1; }
+	tail -n 1 $(CLOCK_TEST_DIR)/no_tree.txt
+	$(call clock_session,$(CLOCK_TEST_DEF),$(CLOCK_TEST_DIR)/ideal.sdc,$(SETUP_CORNER),$(SETUP_LIB_FILES),,$(CLOCK_TEST_DIR)/ideal.rpt)
+	python3 scripts/clock_report.py $(CLOCK_TEST_DIR)/ideal.rpt $(CHECKS_CLOCKS:%=--clock %) --expect 'is ideal' \
+	  > $(CLOCK_TEST_DIR)/ideal.txt || { cat $(CLOCK_TEST_DIR)/ideal.txt; exit 1; }
+	tail -n 1 $(CLOCK_TEST_DIR)/ideal.txt
+	grep -v '^$(lastword $(CHECKS_CLOCKS)) *port_registers ' $(CLOCK_TEST_DIR)/no_tree.rpt > $(CLOCK_TEST_DIR)/short.rpt
+	cp $(CLOCK_TEST_DIR)/no_tree.exit $(CLOCK_TEST_DIR)/short.exit
+	python3 scripts/clock_report.py $(CLOCK_TEST_DIR)/short.rpt $(CHECKS_CLOCKS:%=--clock %) --expect 'row of clock $(lastword $(CHECKS_CLOCKS)) is missing' \
+	  > $(CLOCK_TEST_DIR)/short.txt || { cat $(CLOCK_TEST_DIR)/short.txt; exit 1; }
+	tail -n 1 $(CLOCK_TEST_DIR)/short.txt
