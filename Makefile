@@ -30,7 +30,7 @@ NETLIST   := $(SYNTH_DIR)/$(TOP).synth.v
 # The early sign-off run takes the synthesized netlist until the layout include names its placed DEF
 EARLY_INPUT ?= $(NETLIST)
 
-.PHONY: all cells synth test-cells early bench ci clean FORCE
+.PHONY: all cells synth test-cells early bench ci signoff own-checks clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -80,6 +80,7 @@ synth: $(SYNTH_DIR)/banned.log
 
 include flow/layout.mk
 include flow/checks.mk
+include flow/views.mk
 
 # TESTS AND SIGN-OFF
 test-cells:
@@ -103,6 +104,25 @@ ci:
 	for check in $(CI_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); echo "CI check failed: $$check"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks
+# of what the command does not measure.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS = check-floorplan scan-shift pin-order clock-report test-own-checks xcheck
+
+signoff: synth place gds views
+	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) --out build/signoff/full
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	@pass=0; fail=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "own check failed: $$check"; fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
