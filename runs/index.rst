@@ -64,3 +64,14 @@ are estimates.
      - 
      - 
      - `r04_bench_coverage_mutants.rst`
+   * - r05
+     - f828d05
+     - routed, GDS, whole sign-off
+     - +1.631
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 30,561 placed
+     - 2,633,811 (cells 351,382)
+     - `r05_first_signoff.rst`
