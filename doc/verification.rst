@@ -189,9 +189,12 @@ Runs
        alone a written word must hold the old or the new value, the new one
        after OKAY. A write in the first cycle after the reset must get ERROR
        after ``rst_n`` alone and OKAY after ``hresetn`` alone. Registers
-       read their reset values after a core reset. Last, ``hresetn`` ends
-       while ``rst_n`` stays low, and a write in its first cycle must get
-       ERROR.
+       read their reset values after a core reset. The ``CTRL`` write that
+       meets a core reset writes 1, so a bridge that replayed it after the
+       reset would leave engine 0 enabled. A second sweep starts a core reset
+       at 96 offsets 2.5 ns apart over a ``CTRL`` write of 1, and ``CTRL``
+       must read 0 after each. Last, ``hresetn`` ends while ``rst_n`` stays
+       low, and a write in its first cycle must get ERROR.
    * - ``test=ahb``
      - Reset values of all registers read back to back, ERROR for byte,
        halfword, doubleword and wider sizes, misaligned addresses, addresses
