@@ -75,3 +75,14 @@ are estimates.
      - 30,561 placed
      - 2,633,811 (cells 351,382)
      - `r05_first_signoff.rst`
+   * - r06
+     - 717e980
+     - whole sign-off, stopped in DRC
+     - +1.631
+     - 0
+     - +0.096
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - `r06_second_signoff.rst`
