@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. Timing is at ss_100C_1v60 in
 ``func`` (setup) and ff_n40C_1v95 (hold) unless the record says otherwise.
 Figures that involve the SRAM macros rest on their typical-only Liberty and
-are estimates.
+are estimates. ``signoff.csv`` is written by ``signoff run --record`` (run r07)
+and holds the figures that later runs are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +87,14 @@ are estimates.
      - 
      - 
      - `r06_second_signoff.rst`
+   * - r07
+     - a23435c
+     - whole sign-off, SIGNOFF PASS
+     - +1.544
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 30,725 placed
+     - 2,630,384 (cells 347,955)
+     - `r07_signoff_pass.rst`
