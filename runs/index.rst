@@ -98,3 +98,14 @@ and holds the figures that later runs are compared with.
      - 30,725 placed
      - 2,630,384 (cells 347,955)
      - `r07_signoff_pass.rst`
+   * - r08
+     - 9b80675
+     - clean checkout to GDS, whole sign-off, own checks
+     - +1.544
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 30,725 placed
+     - 2,630,384 (cells 347,955)
+     - `r08_clean_make_signoff.rst`

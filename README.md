@@ -14,9 +14,11 @@ L-shaped outline whose northeast notch holds the lookup block.
 ![Routed layout](doc/layout_routed.png)
 
 **Status: signed off.** The whole sign-off run r07 at commit a23435c gave
-SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record had
-nothing to judge). `signoff/pending` keeps one project row on the locked
-limits, described below.
+SIGNOFF PASS. 29 checks passed, and frozen, rebuilt, levels, faults and record had
+nothing to judge. `make signoff` from a clean checkout (run r08) rebuilt the
+same layout and passed again, with the record check held to
+`runs/signoff.csv`, and the project's own checks passed. `signoff/pending`
+keeps one project row on the locked limits, described below.
 
 ## Targets and results
 
@@ -74,9 +76,6 @@ input.
   specified minimum reset length (runs record r04).
 - The ECO stage (`make eco`) is scripted and was tried, but the final layout
   needed none, so sign-off reads the finishing stage's database.
-- `make signoff` has not yet been run end to end from a clean checkout. Its
-  parts were: CI from a clean work tree, the layout stages, the views, the
-  whole sign-off run and the own checks.
 
 ## Documents
 
