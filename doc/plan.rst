@@ -64,6 +64,39 @@ with the same memories. Four would need a second pair of microcode banks,
 because four engines on four fetch ports lose several percent of their fetches,
 and twelve macros do not fit the outline.
 
+Cell list
+---------
+
+``scripts/cell_list.py`` derives the approved list from the kit's Liberty at
+build time and only removes cells. Each yield rule is judged on the Boolean
+function of every output of a cell, and a cell goes if any output breaks a
+rule. The kit's cell names are read only as a cross-check, and the script
+stops where a name and a function disagree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Removed from sky130_fd_sc_hd
+   * - AND-OR-invert or OR-AND-invert of four or more inputs
+     - 57 cells, such as ``a211oi``, ``a22oi``, ``o2bb2ai``
+   * - 4:1 multiplexer
+     - ``mux4_1``, ``mux4_2``, ``mux4_4``
+   * - 3-input XOR or XNOR
+     - ``xor3`` and ``xnor3`` at drives 1, 2 and 4, and the full adders
+       ``fa_1``, ``fa_2``, ``fa_4``, ``fah_1``, ``fahcin_1`` and
+       ``fahcon_1``, whose sum output is a 3-input XOR (XNOR for ``fahcin``)
+   * - Drive strength below 1
+     - five ``_0`` cells not already removed above
+
+The full adders' carry outputs are plain majority gates, but the rule covers
+the cell, so the sum output decides. Adders and comparators are then built
+from 2-input XOR and XNOR gates, half adders and AND-OR gates of up to three
+inputs. The script's report (``build/cells/cell_list.log``) lists every
+removed cell with its rule. The flow also keeps out enable flops, flops without
+a scan twin and clock gates without a test enable, and synthesis places no
+scan flop, since the scan swap after the floorplan does that.
+
 Engine pipeline
 ---------------
 

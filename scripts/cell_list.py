@@ -20,7 +20,7 @@ SYNTH_RULES = ("scan_flop",)
 RULE_TEXT = {
     "aoi_oai": "AND-OR-invert or OR-AND-invert gate of four or more inputs",
     "mux4": "4:1 multiplexer",
-    "xor3": "3-input XOR or XNOR",
+    "xor3": "3-input XOR or XNOR, on any output (the sum of a full adder)",
     "drive": "drive strength below 1",
     "enable_flop": "flip-flop with a data enable, kept out of the scan netlist",
     "no_scan_twin": "flip-flop without a scan flip-flop of the same function",
@@ -341,17 +341,20 @@ class Cell:
         self.test_cell = bool(group.children("test_cell"))
         self.clock_gate = "clock_gating_integrated_cell" in group.attrs
 
-    def output_function(self):
-        """The single output's function over input pins, or None for other cells."""
-        if self.sequential or len(self.outputs) != 1:
-            return None
-        text = self.pins[self.outputs[0]].attrs.get("function")
-        if not text:
-            return None
-        function, names = parse_function(text)
-        if not names or any(name not in self.inputs for name in names):
-            return None
-        return truth_table(function, names), names
+    def output_functions(self):
+        """Each output's function over the input pins, for a combinational cell."""
+        if self.sequential:
+            return []
+        functions = []
+        for output in self.outputs:
+            text = self.pins[output].attrs.get("function")
+            if not text:
+                continue
+            function, names = parse_function(text)
+            if not names or any(name not in self.inputs for name in names):
+                continue
+            functions.append((output, truth_table(function, names), names))
+        return functions
 
     def drive(self):
         return drive_strength(self.name)
@@ -412,21 +415,23 @@ def three_input_parity(table, names):
 
 
 def yield_rules(cell):
-    """Every yield rule that the cell breaks, in the order of YIELD_RULES."""
-    broken = []
-    logic = cell.output_function()
-    if logic:
-        table, names = logic
+    """Every yield rule that one of the cell's outputs breaks, in the order of YIELD_RULES.
+
+    A rule is judged on each output, so a full adder falls under the 3-input
+    XOR rule by its sum output even though its carry output is a majority gate.
+    """
+    broken = set()
+    for _, table, names in cell.output_functions():
         if len(names) >= 4 and and_or_invert(table, names):
-            broken.append("aoi_oai")
+            broken.add("aoi_oai")
         if four_to_one_mux(table, names):
-            broken.append("mux4")
+            broken.add("mux4")
         if three_input_parity(table, names):
-            broken.append("xor3")
+            broken.add("xor3")
     drive = cell.drive()
     if drive is not None and drive < 1:
-        broken.append("drive")
-    return broken
+        broken.add("drive")
+    return [rule for rule in YIELD_RULES if rule in broken]
 
 
 def flop_key(flop, pins):
@@ -476,7 +481,7 @@ def rule_by_name(name):
             return "aoi_oai"
     if re.match(r"mux4_", base):
         return "mux4"
-    if re.match(r"xn?or3_", base):
+    if re.match(r"(xn?or3|fa|fah|fahcin|fahcon)_", base):
         return "xor3"
     if base.endswith("_0"):
         return "drive"

@@ -26,6 +26,7 @@ expect() {
 # NETLISTS AND DEF
 expect clean_netlist 0 "ok, 0 banned of 8 kit instances, 0 macros" python3 scripts/count_banned.py "$cases/clean.v"
 expect banned_netlist 1 "1  sky130_fd_sc_hd__a22oi_1" python3 scripts/count_banned.py "$cases/banned.v"
+expect full_adder_netlist 1 "1  sky130_fd_sc_hd__fa_1" python3 scripts/count_banned.py "$cases/full_adder.v"
 expect banned_def 1 "1  sky130_fd_sc_hd__mux4_1" python3 scripts/count_banned.py "$cases/banned.def"
 expect unreadable_netlist 1 "cannot read it" python3 scripts/count_banned.py "$cases/broken.v"
 expect missing_file 1 "cannot read it" python3 scripts/count_banned.py "$cases/absent.v"
