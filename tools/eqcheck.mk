@@ -22,7 +22,7 @@ EQ_NETLIST  = $(or $(CI_NETLIST),$(NETLIST))
 EQ_BUILD    = $(MAKE) --no-print-directory $(EQ_NETLIST)
 endif
 
-.PHONY: eqcheck eqcheck-synth test-eqcheck
+.PHONY: equiv equiv-synth test-equiv
 
 # PROOF
 # $(call prove,NAME,NETLIST,SCAN,VERDICT_OPTIONS) proves NETLIST equal to the RTL in $(EQ_DIR)/NAME.
@@ -42,19 +42,19 @@ define prove
 endef
 
 # SYNTHESIZED NETLIST
-eqcheck-synth: synth
+equiv-synth: synth
 	$(call prove,synth,$(NETLIST))
 
 # LAYOUT NETLIST
 # Scan is inserted here, so scan_en is held low, the scan inputs stay free and
 # the scan outputs are taken off both designs.
-eqcheck:
+equiv:
 	$(EQ_BUILD)
 	$(call prove,layout,$(EQ_NETLIST),scan)
 
 # INJECTED FAULT
 # The first two-input NAND of the netlist becomes a NOR.
-test-eqcheck: synth
+test-equiv: synth
 	mkdir -p $(EQ_DIR)
 	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(NETLIST) > $(EQ_DIR)/mutant.v
 	! cmp -s $(NETLIST) $(EQ_DIR)/mutant.v
