@@ -97,7 +97,7 @@ clean::
 
 # CONTINUOUS INTEGRATION
 # Each check runs in its own make call, so one failure does not hide the others.
-CI_CHECKS = test-cells bench ci-flow eqcheck test-eqcheck early scan-shift test-scan-shift pin-order test-pin-order
+CI_CHECKS = test-cells bench ci-flow equiv test-equiv early scan-shift test-scan-shift pin-order test-pin-order
 
 ci:
 	@pass=0; fail=0; \
