@@ -92,3 +92,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_header"
 max = 24
+
+# OUTLINE, FROZEN AT RTL FREEZE
+# Bounding box of the L, 3015.30 x 2261.50 um, from 45% utilization over the L
+[[goal]]
+figure = "die_area_um2"
+max = 6819200

@@ -60,13 +60,6 @@ input.
 
 ## Open points
 
-- The locked limits set `cells = 72000`, twice the requirements' estimate of
-  36,000. The sign-off command reads it as the planned size and allows 1.5
-  times it. This stands in `signoff/pending` as a project row. The planned
-  size in the plan is about 24,000 placed cells, from the first synthesis.
-- Full-adder cells stay on the approved list. Their sum output is a 3-input
-  parity, but the requirements remove the xor3 and xnor3 gates by type. The
-  engine adders use them.
 - Hold margin at the fast corner is thin (+0.079 ns).
 - The IR figure feeds the grid at every met5 strap and leaves the chip grid's
   own drop out.
