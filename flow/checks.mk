@@ -24,7 +24,8 @@ CLOCK_SPEF_HOLD  ?= $(wildcard $(CLOCK_DEF:.def=_$(HOLD_CORNER).spef))
 # Ports whose registers do not count as port registers in the clock report
 CLOCK_PORT_EXCLUDE ?= rst_n hresetn scan_*
 
-.PHONY: scan-shift pin-order clock-report test-own-checks test-scan-shift test-pin-order test-clock-report
+.PHONY: scan-shift pin-order clock-report test-own-checks test-scan-shift test-pin-order test-clock-report \
+        test-cell-sources
 
 define need_file
 	@test -f "$(1)" || { echo "$(2): $(1) is missing, run the layout stage that makes it first"; exit 1; }
@@ -77,7 +78,7 @@ clock-report:
 # TESTS ON BAD INPUTS
 # Each bad input is made from the current layout under build/checks and
 # must fail its check with the expected finding.
-test-own-checks: test-scan-shift test-pin-order test-clock-report
+test-own-checks: test-scan-shift test-pin-order test-clock-report test-cell-sources
 
 SCAN_MUTANT_DIR := $(CHECKS_DIR)/scan_mutant
 
@@ -119,3 +120,18 @@ test-clock-report:
 	python3 scripts/clock_report.py $(CLOCK_TEST_DIR)/short.rpt $(CHECKS_CLOCKS:%=--clock %) --expect 'row of clock $(lastword $(CHECKS_CLOCKS)) is missing' \
 	  > $(CLOCK_TEST_DIR)/short.txt || { cat $(CLOCK_TEST_DIR)/short.txt; exit 1; }
 	tail -n 1 $(CLOCK_TEST_DIR)/short.txt
+
+# A hold buffer renamed in the final DEF is a new cell of no known kind.
+CELL_SOURCES_TEST_DIR := $(CHECKS_DIR)/cell_sources_test
+
+test-cell-sources:
+	$(call need_file,$(CHECKS_LAYOUT)/final.def,cell source test)
+	rm -rf $(CELL_SOURCES_TEST_DIR)
+	mkdir -p $(CELL_SOURCES_TEST_DIR)
+	for stage in floorplan pdn scan_swap global_place scan_stitch placed cts global_route route; do \
+	  ln -s $(abspath $(CHECKS_LAYOUT))/$$stage.def $(CELL_SOURCES_TEST_DIR)/$$stage.def; \
+	done
+	sed -E '0,/^    - hold[0-9]+ /s//    - unnamed_cell /' $(CHECKS_LAYOUT)/final.def > $(CELL_SOURCES_TEST_DIR)/final.def
+	! python3 scripts/cell_sources.py $(CELL_SOURCES_TEST_DIR) --synth $(SYNTH_DIR)/banned.log \
+	  --report $(CELL_SOURCES_TEST_DIR)/report.txt 2> $(CELL_SOURCES_TEST_DIR)/error.txt
+	grep 'final: 1 new cells of no known kind' $(CELL_SOURCES_TEST_DIR)/error.txt

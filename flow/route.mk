@@ -6,7 +6,7 @@ PYTHON_EXE ?= python3
 
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
-finish: $(LAYOUT_DIR)/final.odb
+finish: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/reports/cell_sources.rpt
 gds: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png
 eco: $(LAYOUT_DIR)/eco.gds
 
@@ -49,6 +49,11 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/stamps/final.sum
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/stamps/eco.sum
 	$(call run_stage,eco,eco)
 	$(PYTHON) scripts/count_banned.py $(LAYOUT_DIR)/eco.v $(LAYOUT_DIR)/eco.def
+
+# PLACED CELLS BY SOURCE
+# The cells that each stage adds, by the step that named them.
+$(LAYOUT_DIR)/reports/cell_sources.rpt: $(LAYOUT_DIR)/final.odb scripts/cell_sources.py $(SYNTH_DIR)/banned.log
+	$(PYTHON) scripts/cell_sources.py $(LAYOUT_DIR) --synth $(SYNTH_DIR)/banned.log --report $@ > /dev/null
 
 # GDS AND PICTURE
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/stamps/final_gds.sum
