@@ -47,7 +47,11 @@ foreach a $boxes {
 puts "soft blockages over $channels macro channels"
 
 # GLOBAL PLACEMENT
-set options [list -density $::env(PLACE_DENSITY)]
+# Timing still weights the nets, but the placer's own buffering is not kept.
+# Sized against cells that had not yet settled, it left over 7,000 buffers
+# and inverter pairs that no later step took out (run r09). The repair after
+# legal placement buffers only what the final wires need.
+set options [list -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0]
 if {$::env(GPL_TIMING_DRIVEN)} {
   lappend options -timing_driven
 }
