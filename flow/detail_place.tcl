@@ -24,7 +24,7 @@ repair_tie_fanout -separation 5 $tie_lib/sky130_fd_sc_hd__conb_1/LO
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 global_connect
 
 # LEGALIZE

@@ -115,7 +115,8 @@ write_slacks $summary "global route"
 # REPAIR ON GLOBAL ROUTES
 # As after the tree, scan_en is freed from case analysis for each design
 # repair, so that its tree keeps to the slew limit.
-set margins [list -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)]
+set margins [list -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+  -max_wire_length $::env(MAX_WIRE_LENGTH)]
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design {*}$margins

@@ -70,6 +70,9 @@ export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export CHANNEL_BLOCKAGE_WIDTH = 120
 export CHANNEL_BLOCKAGE_MOUTH = 30
+# A 1.2 mm net from a clkbuf_16 extracted at 0.77 ns of slew, where the
+# repair's wire estimate saw it within the limit, so long wires are cut
+export MAX_WIRE_LENGTH = 1000
 
 # REPORTS
 export REPORT_PATH_COUNT = 20
