@@ -14,6 +14,11 @@ set sram_cells [get_lib_cells */sky130_sram_*]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+# Their view gives a hold time of -0.056 ns on every input. A fast part may hold with the opposite
+# sign, so hold checks at their clock pins carry 0.112 ns on top of the clock's 0.05 ns.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*" *] -filter "name =~ clk*"]
+set_clock_uncertainty -hold 0.162 $sram_clock_pins
+
 # SLEW LIMIT
 # The SRAM views limit address and mask slews to 0.04 ns, which no cell meets at the slow corner, and
 # OpenSTA takes no limit on a pin. We set 0.75 ns on the whole design, half the cells' own limit, and

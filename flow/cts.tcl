@@ -22,7 +22,7 @@ read_constraints
 set block [ord::get_db_block]
 
 # CELL LIST
-foreach cell [concat $::env(CTS_ROOT_BUFFER) $::env(CTS_BUFFERS)] {
+foreach cell [concat $::env(CTS_ROOT_BUFFER) $::env(CTS_BUFFERS) $::env(SRAM_CLOCK_DELAY_CELL)] {
   if {$cell in $dont_use_cells} {
     error "clock tree cell $cell is not on the allowed cell list"
   }
@@ -41,6 +41,51 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
+# EARLY SRAM CLOCKS
+# A macro clock pin on a short branch of the tree can come out earlier than
+# the window allows. It gets a clock buffer in front of it, at most three in
+# a row, before timing repair sees the tree.
+proc sram_clock_offsets {} {
+  upvar clock_mean mean clock_flops flops
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match *sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set flops [llength $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / $flops}]
+}
+
+set sram_delays {}
+for {set round 1} {$round <= 3} {incr round} {
+  sram_clock_offsets
+  set early {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name $::env(SRAM_CLOCK_PINS) {
+      set pin [get_pins [$inst getName]/$name]
+      set offset [expr {[get_property $pin arrival_max_rise] - $clock_mean}]
+      if {$offset < -$::env(SRAM_CLOCK_WINDOW)} {
+        lappend early $pin
+        lappend sram_delays [format "round %d: %s/%s at %+.3f ns gets a %s" \
+          $round [$inst getName] $name $offset $::env(SRAM_CLOCK_DELAY_CELL)]
+      }
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach pin $early {
+    insert_buffer -buffer_cell $::env(SRAM_CLOCK_DELAY_CELL) -load_pins $pin \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay
+  }
+  detailed_placement
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, so the SDC is read again
 # once the tree exists.
@@ -53,7 +98,8 @@ estimate_parasitics -placement
 # but sign-off still holds the tree's slews to the limit. The port is freed
 # for the design repair, and the SDC is read again after it.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+  -max_wire_length $::env(MAX_WIRE_LENGTH)
 read_constraints
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -66,22 +112,16 @@ estimate_parasitics -placement
 # The SRAM clock pins stay on the clock net and the tree builder treats them
 # as register sinks. Each must be clocked within SRAM_CLOCK_WINDOW of the
 # mean arrival at the flops, so that no separate macro tree clocks them early.
-set arrivals {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {![string match *sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-}
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set sram_report [list [format "mean arrival at %d flops of clk: %.3f ns" [llength $arrivals] $mean]]
+set sram_report {}
 set strays 0
+sram_clock_offsets
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach name $::env(SRAM_CLOCK_PINS) {
     set arrival [get_property [get_pins [$inst getName]/$name] arrival_max_rise]
-    set offset [expr {$arrival - $mean}]
+    set offset [expr {$arrival - $clock_mean}]
     set verdict ok
     if {abs($offset) > $::env(SRAM_CLOCK_WINDOW)} {
       set verdict FAIL
@@ -90,6 +130,8 @@ foreach inst [$block getInsts] {
     lappend sram_report [format "%-44s %-5s %7.3f %+7.3f  %s" [$inst getName] $name $arrival $offset $verdict]
   }
 }
+set sram_report [linsert $sram_report 0 \
+  [format "mean arrival at %d flops of clk: %.3f ns" $clock_flops $clock_mean] {*}$sram_delays]
 
 # SCAN ENABLE
 # The stitch step built a buffer tree on scan_en, and every net of it must

@@ -10,9 +10,12 @@ export HOLD_LIB_FILES = build/cells/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 # CLOCK TREE
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_MAX_SKEW = 0.3
+# The skew bound stays under the SRAM clock window, so that the macros' clock
+# pins fit the window by design and not by chance
+export CTS_MAX_SKEW = 0.2
 export SRAM_CLOCK_PINS = clk0 clk1
 export SRAM_CLOCK_WINDOW = 0.3
+export SRAM_CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_2
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.10
 export REPAIR_SLEW_MARGIN = 20
