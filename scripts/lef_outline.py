@@ -191,7 +191,7 @@ def obstruction_lines(layers, units):
 # MAIN
 
 def main():
-    parser = argparse.ArgumentParser(description="Give a block's LEF abstract the OVERLAP outline of its die polygon.")
+    parser = argparse.ArgumentParser(description="Cut a block's LEF abstract to its die polygon, so that no shape lies outside it.")
     parser.add_argument("lef", help="abstract written by the router")
     parser.add_argument("def_file", metavar="def", help="DEF of the same layout, for the die polygon")
     parser.add_argument("--out", required=True)
@@ -231,7 +231,7 @@ def main():
         if unknown:
             raise OutlineError(f"--open-pins names layers that are not kept: {' '.join(unknown)}")
         if "OVERLAP" in abstract["obstructions"]:
-            print(f"{args.lef}: its OVERLAP obstruction is replaced by the die outline")
+            print(f"{args.lef}: its OVERLAP obstruction is dropped, the kit's technology LEF has no such layer")
         kept = []
         report = []
         for layer, boxes in abstract["obstructions"].items():
@@ -246,10 +246,6 @@ def main():
             kept.append((layer, clipped))
             report.append(f"  {layer:<7} {len(boxes):7d} rectangles, {len(clipped):7d} inside the outline"
                           + (" and off the pins" if layer in args.open_pins else ""))
-        # The OVERLAP layer goes last. The kit's technology LEF defines no such
-        # layer, and a reader that meets an unknown layer early in OBS can drop
-        # every obstruction after it, where it keeps those before.
-        kept.append(("OVERLAP", outline))
         missing = [layer for layer in args.layers if layer not in abstract["obstructions"]]
         if missing:
             raise OutlineError(f"{args.lef} has no obstruction on {' '.join(missing)}")
@@ -259,13 +255,18 @@ def main():
 
     start, end = abstract["span"]
     lines = abstract["lines"]
-    note = f"# OVERLAP outline and obstructions cut to the die polygon by scripts/lef_outline.py from {args.def_file}"
-    text = [note] + lines[:start] + obstruction_lines(kept, units) + lines[end + 1:]
+    bounding = (min(x for x, _ in points), min(y for _, y in points), max(x for x, _ in points), max(y for _, y in points))
+    free = subtract_all([bounding], outline)
+    notes = [f"# Obstructions cut to the die polygon by scripts/lef_outline.py from {args.def_file}"]
+    notes += ["# Outside the die, free of every shape: " + " ".join(microns(value, units) for value in box) for box in free]
+    text = notes + lines[:start] + obstruction_lines(kept, units) + lines[end + 1:]
     Path(args.out).write_text("\n".join(text) + "\n")
 
     print(f"{args.out}: MACRO {abstract['macro']} SIZE {microns(width, units)} BY {microns(height, units)}")
     for box in outline:
-        print("  OVERLAP RECT " + " ".join(microns(value, units) for value in box))
+        print("  die     RECT " + " ".join(microns(value, units) for value in box))
+    for box in free:
+        print("  free    RECT " + " ".join(microns(value, units) for value in box))
     counts = {}
     for name, pin in abstract["pins"].items():
         for layer in {layer for layer, _ in pin["shapes"]}:
