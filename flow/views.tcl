@@ -8,61 +8,63 @@ file mkdir $views_dir
 load_stage $::env(VIEWS_STAGE)
 set ::clock_tree_built 1
 
-# CUT RESISTANCE
-# The platform technology LEF gives no cut layer a resistance, so every via
-# would extract as a short. The values of the kit's own technology LEF are
-# set on the database, as sign-off extracts with them.
-set tech [ord::get_db_tech]
-set file [open $::env(KIT_TECH_LEF)]
-set lines [split [read $file] "\n"]
-close $file
-set cuts 0
-set name ""
-foreach line $lines {
-  if {[regexp {^LAYER (\S+)} $line -> name]} {
-    set type ""
-  } elseif {[regexp {^END } $line]} {
-    set name ""
-  } elseif {$name ne ""} {
-    regexp {^\s+TYPE (\S+) ;} $line -> type
-    if {$type eq "CUT" && [regexp {^\s+RESISTANCE ([\d.]+) ;} $line -> ohms]} {
-      set layer [$tech findLayer $name]
-      if {$layer eq "NULL"} {
-        error "cut layer $name of $::env(KIT_TECH_LEF) is not in the database"
-      }
-      $layer setResistance $ohms
-      puts [format "cut layer %-6s %6.2f ohm" $name $ohms]
-      incr cuts
+proc physical_only_masters {} {
+  set names {}
+  foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { $inst getMaster }]] {
+    set signals [lmap mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set mterm
+    }]
+    if {[llength $signals] == 0} {
+      lappend names [$master getName]
     }
   }
-}
-if {$cuts == 0} {
-  error "no cut layer with a resistance in $::env(KIT_TECH_LEF)"
+  return [lsort $names]
 }
 
-# PARASITICS
-# A corner session extracts its own corner. The abstract session reads the
-# slow corner's SPEF, since its SDC is resolved on that corner's clock tree.
+proc write_without_drivers {sdc} {
+  write_sdc -digits 6 $sdc.full
+  set file [open $sdc.full]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept [lsearch -all -inline -not -regexp $lines {^set_driving_cell }]
+  set dropped [expr {[llength $lines] - [llength $kept]}]
+  if {$dropped == 0} {
+    error "$sdc.full holds no set_driving_cell line to drop"
+  }
+  set file [open $sdc w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  file delete $sdc.full
+  puts "$sdc: $dropped set_driving_cell lines dropped"
+}
+
 if {$session eq "abstract"} {
-  read_spef $::env(VIEWS_SLOW_SPEF)
-} else {
-  define_process_corner -ext_model_index 0 $session
-  extract_parasitics -ext_model_file $::env(VIEWS_RC_RULES)
-  write_spef $views_dir/${top}_$session.spef
-  read_spef $views_dir/${top}_$session.spef
-}
-
-# CONSTRAINTS
-# SDC_FILE is the functional SDC in the abstract session and its variant
-# without set_driving_cell in a corner session.
-read_constraints
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
-# VIEWS
-if {$session eq "abstract"} {
+  # ABSTRACT AND NETLISTS
+  # Fill, tap, decap and endcap cells have no signal pin. They are left out
+  # of the timing netlist and kept in the one for LVS, which must hold every
+  # instance of the GDS.
   write_abstract_lef $views_dir/abstract.lef
-  write_sdc $views_dir/$top.sdc
+  set physical [physical_only_masters]
+  puts "left out of the timing netlist: $physical"
+  write_verilog -remove_cells $physical $views_dir/$top.v
+  write_verilog -include_pwr_gnd $views_dir/$top.pg.v
 } else {
-  write_timing_model -library_name ${top}_$session -cell_name $top $views_dir/${top}_$session.lib
+  # PARASITICS
+  read_spef $::env(VIEWS_SPEF)
+
+  # CONSTRAINTS
+  read_constraints
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+
+  if {[info exists ::env(VIEWS_MODE)]} {
+    # MODE CONSTRAINTS
+    # The port budgets are resolved on this corner's clock tree and written
+    # out. The port drivers are dropped, since the top sets its own.
+    write_without_drivers $views_dir/${top}_$::env(VIEWS_MODE)_$::env(VIEWS_CORNER).sdc
+  } else {
+    # TIMING MODEL
+    write_timing_model -library_name ${top}_$session -cell_name $top $views_dir/${top}_$session.lib
+  }
 }
