@@ -10,7 +10,7 @@ VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(
         $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) \
         $(VIEWS_DIR)/cells/cell_list.py $(VIEWS_CELL_LISTS:%=$(VIEWS_DIR)/cells/%)
 
-.PHONY: views
+.PHONY: views views-readback test-views-readback
 
 views: $(VIEWS)
 
@@ -118,3 +118,131 @@ $(VIEWS_DIR)/cells/%: $(CELLS)/%
 
 clean::
 	rm -rf $(VIEWS_DIR)
+
+# READ-BACK
+# Every view is read once as the chip team reads it, each in a fresh
+# session, and judged against the netlist, the DEF and the figures of the
+# sign-off run. The read-back never builds a view: a missing one fails it.
+READBACK_DIR ?= $(VIEWS_DIR)/readback
+READBACK_SIGNOFF ?= build/signoff/full/report.json
+READBACK_CORNERS ?= $(CORNERS)
+READBACK_MODES ?= $(MODES)
+READBACK_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+READBACK_TOLERANCE = 0.005
+READBACK_PESSIMISM = 0.010
+READBACK_PORTS = ing_data[0] ing_valid egr_ready lkr_result[0] lkq_ready ahb_addr[0] ahb_wdata[0] \
+                 egr_data[0] ing_ready lkq_key[0] lkq_valid ahb_rdata[0] ahb_readyout
+PHYSICAL_CELLS = $(KIT)__(fill|tapvpwrvgnd|decap)_[0-9]+
+readback_spef = $(or $(READBACK_SPEF_$(1)),$(VIEWS_DIR)/$(TOP)_$(1).spef)
+readback_libs = $(KIT_DIR)/lib/$(KIT)__$(1).lib $(SRAMS:%=$(KIT_SRAM_DIR)/lib/%_TT_1p8V_25C.lib)
+
+define need_view
+	@for view in $(1); do test -s $$view || { echo "views read-back: $$view is missing or empty, run make views"; exit 1; }; done
+endef
+
+# $(call run_readback,SESSION,REPORT,LIBS,NETLIST,TOP,SPEF,SDC): one timing session in OpenSTA
+define run_readback
+	@mkdir -p $(READBACK_DIR)
+	READBACK_SESSION=$(1) READBACK_REPORT=$(2) READBACK_LIBS="$(3)" READBACK_NETLIST=$(4) READBACK_TOP=$(5) \
+	READBACK_SPEF=$(6) READBACK_SDC=$(7) READBACK_DRIVERS=$(READBACK_DIR)/drivers.sdc READBACK_PORTS="$(READBACK_PORTS)" \
+	  $(STA) -no_splash -exit $(FLOW_DIR)/readback_timing.tcl > $(2:.txt=.log) 2>&1 \
+	  || { tail -5 $(2:.txt=.log); echo "views read-back: timing session $(1) failed, see $(2:.txt=.log)"; exit 1; }
+endef
+
+STA ?= sta
+
+views-readback: $(READBACK_DIR)/lef.rpt $(READBACK_DIR)/netlists.rpt $(READBACK_DIR)/gds.rpt $(READBACK_DIR)/slack.rpt \
+                $(READBACK_CORNERS:%=$(READBACK_DIR)/ports_%.rpt)
+	@grep -h '^\(PASS\|FAIL\)' $^
+
+# LEF
+$(READBACK_DIR)/lef.rpt: FORCE
+	$(call need_view,$(READBACK_LEF) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v $(FINAL).def)
+	@mkdir -p $(READBACK_DIR)
+	KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) KIT_SRAM_LEFS="$(SRAMS:%=$(KIT_SRAM_DIR)/lef/%.lef)" \
+	READBACK_LEF=$(READBACK_LEF) READBACK_DUMP=$(READBACK_DIR)/lef.dump \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit -log $(READBACK_DIR)/lef.log $(FLOW_DIR)/readback_lef.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(READBACK_DIR)/lef.log; echo "views read-back: the router could not read $(READBACK_LEF)"; exit 1; }
+	$(PYTHON) scripts/views_readback.py lef $(READBACK_DIR)/lef.dump --log $(READBACK_DIR)/lef.log \
+	  --netlist $(VIEWS_DIR)/$(TOP).v --pg-netlist $(VIEWS_DIR)/$(TOP).pg.v --def $(FINAL).def \
+	  --layers $(LEF_OBSTRUCTION_LAYERS) --report $@
+
+# NETLISTS AND GDS
+$(READBACK_DIR)/netlists.rpt: FORCE
+	$(call need_view,$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v)
+	@mkdir -p $(READBACK_DIR)
+	$(PYTHON) scripts/views_readback.py netlists $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v --top $(TOP) \
+	  --physical '$(PHYSICAL_CELLS)' --report $@
+
+$(READBACK_DIR)/gds.rpt: FORCE
+	$(call need_view,$(VIEWS_DIR)/$(TOP).gds $(FINAL).def)
+	@mkdir -p $(READBACK_DIR)
+	$(PYTHON_EXE) scripts/views_readback.py gds $(VIEWS_DIR)/$(TOP).gds --top $(TOP) --def $(FINAL).def --report $@
+
+# PORT DRIVERS
+# The top drives the ports. The read-back gives them the drivers that
+# sign-off assumes, so that its slack can be held to sign-off's.
+$(READBACK_DIR)/drivers.sdc: FORCE
+	@mkdir -p $(READBACK_DIR)
+	grep '^set_driving_cell ' constraints/electrical.sdc > $@ || { echo "views read-back: no port driver in constraints/electrical.sdc"; exit 1; }
+
+# SLACK AGAINST SIGN-OFF
+define readback_slack
+$(READBACK_DIR)/slack_$(1)_$(2).txt: $(READBACK_DIR)/drivers.sdc FORCE
+	$$(call need_view,$(VIEWS_DIR)/$(TOP).v $(call readback_spef,$(2)) $(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc)
+	$$(call run_readback,slack,$$@,$(call readback_libs,$(2)),$(VIEWS_DIR)/$(TOP).v,$(TOP),$(call readback_spef,$(2)),$(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc)
+endef
+
+$(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),$(eval $(call readback_slack,$(mode),$(corner)))))
+
+$(READBACK_DIR)/slack.rpt: $(foreach mode,$(READBACK_MODES),$(READBACK_CORNERS:%=$(READBACK_DIR)/slack_$(mode)_%.txt))
+	@test -f $(READBACK_SIGNOFF) || { echo "views read-back: $(READBACK_SIGNOFF) is missing, set READBACK_SIGNOFF to the sign-off run's report.json"; exit 1; }
+	$(PYTHON) scripts/views_readback.py slack $(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),$(mode):$(corner):$(READBACK_DIR)/slack_$(mode)_$(corner).txt)) \
+	  --signoff $(READBACK_SIGNOFF) --tolerance $(READBACK_TOLERANCE) --report $@
+
+# TIMING MODELS AGAINST THE NETLIST
+$(READBACK_DIR)/context.v: FORCE
+	$(call need_view,$(VIEWS_DIR)/$(TOP).v)
+	@mkdir -p $(READBACK_DIR)
+	$(PYTHON) scripts/views_readback.py wrapper $(VIEWS_DIR)/$(TOP).v --top $(TOP) --out $@
+
+define readback_ports
+$(READBACK_DIR)/netlist_ports_$(1).txt: FORCE
+	$$(call need_view,$(VIEWS_DIR)/$(TOP).v $(call readback_spef,$(1)) $(VIEWS_DIR)/$(TOP)_func_$(1).sdc)
+	$$(call run_readback,netlist_ports,$$@,$(call readback_libs,$(1)),$(VIEWS_DIR)/$(TOP).v,$(TOP),$(call readback_spef,$(1)),$(VIEWS_DIR)/$(TOP)_func_$(1).sdc)
+
+$(READBACK_DIR)/model_ports_$(1).txt: $(READBACK_DIR)/context.v FORCE
+	$$(call need_view,$(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_func_$(1).sdc)
+	$$(call run_readback,model_ports,$$@,$(VIEWS_DIR)/$(TOP)_$(1).lib,$(READBACK_DIR)/context.v,$(TOP)_context,,$(VIEWS_DIR)/$(TOP)_func_$(1).sdc)
+
+$(READBACK_DIR)/ports_$(1).rpt: $(READBACK_DIR)/netlist_ports_$(1).txt $(READBACK_DIR)/model_ports_$(1).txt
+	$(PYTHON) scripts/views_readback.py ports $$^ --tolerance $(READBACK_TOLERANCE) --pessimism $(READBACK_PESSIMISM) --report $$@
+endef
+
+$(foreach corner,$(READBACK_CORNERS),$(eval $(call readback_ports,$(corner))))
+
+# READ-BACK ON BAD VIEWS
+# Each bad view is made from the current ones under build/views-test and
+# must fail the read-back with the expected finding.
+READBACK_TEST_DIR := build/views-test
+READBACK_TEST_PIN := lkr_valid
+
+define expect_failure
+	@if $(MAKE) --no-print-directory $(1) > $(2) 2>&1; then \
+	  cat $(2); echo "FAIL $(3): the read-back passed"; exit 1; fi
+	@grep -q -- "$(4)" $(2) || { cat $(2); echo "FAIL $(3): no finding '$(4)'"; exit 1; }
+	@echo "PASS $(3): $$(grep -m1 -- "$(4)" $(2) | sed 's/^ *//')"
+endef
+
+test-views-readback:
+	$(call need_view,$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss_100C_1v60.spef)
+	rm -rf $(READBACK_TEST_DIR)
+	mkdir -p $(READBACK_TEST_DIR)
+	awk '/^  PIN $(READBACK_TEST_PIN)$$/ { skip = 1 } !skip { print } /^  END $(READBACK_TEST_PIN)$$/ { skip = 0 }' \
+	  $(VIEWS_DIR)/$(TOP).lef > $(READBACK_TEST_DIR)/pin_removed.lef
+	$(call expect_failure,$(READBACK_TEST_DIR)/lef.rpt READBACK_DIR=$(READBACK_TEST_DIR) \
+	  READBACK_LEF=$(READBACK_TEST_DIR)/pin_removed.lef,$(READBACK_TEST_DIR)/pin_removed.out,LEF without $(READBACK_TEST_PIN),port $(READBACK_TEST_PIN) of .* has no pin in the LEF)
+	$(call expect_failure,$(READBACK_TEST_DIR)/lef.rpt READBACK_DIR=$(READBACK_TEST_DIR) \
+	  READBACK_LEF=$(READBACK_TEST_DIR)/missing.lef,$(READBACK_TEST_DIR)/missing.out,missing LEF,missing.lef is missing or empty)
+	$(call expect_failure,$(READBACK_TEST_DIR)/slack.rpt READBACK_DIR=$(READBACK_TEST_DIR) READBACK_MODES=func \
+	  READBACK_CORNERS=ff_n40C_1v95 READBACK_SPEF_ff_n40C_1v95=$(VIEWS_DIR)/$(TOP)_ss_100C_1v60.spef,$(READBACK_TEST_DIR)/wrong_spef.out,slow SPEF at the fast corner,slack of func at ff_n40C_1v95 is)
