@@ -151,7 +151,8 @@ endef
 
 STA ?= sta
 
-views-readback: $(READBACK_DIR)/lef.rpt $(READBACK_DIR)/netlists.rpt $(READBACK_DIR)/gds.rpt $(READBACK_DIR)/slack.rpt \
+views-readback: $(READBACK_DIR)/lef.rpt $(READBACK_DIR)/netlists.rpt $(READBACK_DIR)/gds.rpt $(READBACK_DIR)/cells.rpt \
+                $(READBACK_DIR)/slack.rpt \
                 $(READBACK_CORNERS:%=$(READBACK_DIR)/ports_%.rpt)
 	@grep -h '^\(PASS\|FAIL\)' $^
 
@@ -178,6 +179,19 @@ $(READBACK_DIR)/gds.rpt: FORCE
 	$(call need_view,$(VIEWS_DIR)/$(TOP).gds $(FINAL).def)
 	@mkdir -p $(READBACK_DIR)
 	$(PYTHON_EXE) scripts/views_readback.py gds $(VIEWS_DIR)/$(TOP).gds --top $(TOP) --def $(FINAL).def --report $@
+
+# The copies must equal the script and the lists of this build, and the
+# script must start from its copy.
+$(READBACK_DIR)/cells.rpt: FORCE
+	$(call need_view,$(VIEWS_DIR)/cells/cell_list.py $(VIEWS_CELL_LISTS:%=$(VIEWS_DIR)/cells/%))
+	@mkdir -p $(READBACK_DIR)
+	@{ for list in $(VIEWS_CELL_LISTS); do cmp -s $(CELLS)/$$list $(VIEWS_DIR)/cells/$$list \
+	     && echo "$$list equals $(CELLS)/$$list" || echo "  $$list differs from $(CELLS)/$$list"; done; \
+	   cmp -s scripts/cell_list.py $(VIEWS_DIR)/cells/cell_list.py \
+	     && echo "cell_list.py equals scripts/cell_list.py" || echo "  cell_list.py differs from scripts/cell_list.py"; \
+	   $(PYTHON) $(VIEWS_DIR)/cells/cell_list.py --help > /dev/null \
+	     && echo "cell_list.py starts" || echo "  cell_list.py does not start"; } > $@
+	@if grep -q '^  ' $@; then cat $@; echo "FAIL cells"; exit 1; else echo "PASS cells" >> $@; cat $@; fi
 
 # PORT DRIVERS
 # The top drives the ports. The read-back gives them the drivers that
