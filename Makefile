@@ -112,7 +112,7 @@ ci:
 # The whole sign-off run on the final layout, then the project's own checks
 # of what the command does not measure.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS = check-floorplan scan-shift pin-order clock-report test-own-checks xcheck
+OWN_CHECKS = check-floorplan scan-shift pin-order clock-report timing-figures test-own-checks xcheck
 
 signoff: synth place gds views
 	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) --out build/signoff/full

@@ -24,8 +24,8 @@ CLOCK_SPEF_HOLD  ?= $(wildcard $(CLOCK_DEF:.def=_$(HOLD_CORNER).spef))
 # Ports whose registers do not count as port registers in the clock report
 CLOCK_PORT_EXCLUDE ?= rst_n hresetn scan_*
 
-.PHONY: scan-shift pin-order clock-report test-own-checks test-scan-shift test-pin-order test-clock-report \
-        test-cell-sources
+.PHONY: scan-shift pin-order clock-report timing-figures test-own-checks test-scan-shift test-pin-order test-clock-report \
+        test-cell-sources test-timing-figures
 
 define need_file
 	@test -f "$(1)" || { echo "$(2): $(1) is missing, run the layout stage that makes it first"; exit 1; }
@@ -78,7 +78,7 @@ clock-report:
 # TESTS ON BAD INPUTS
 # Each bad input is made from the current layout under build/checks and
 # must fail its check with the expected finding.
-test-own-checks: test-scan-shift test-pin-order test-clock-report test-cell-sources
+test-own-checks: test-scan-shift test-pin-order test-clock-report test-cell-sources test-timing-figures
 
 SCAN_MUTANT_DIR := $(CHECKS_DIR)/scan_mutant
 
@@ -135,3 +135,51 @@ test-cell-sources:
 	! python3 scripts/cell_sources.py $(CELL_SOURCES_TEST_DIR) --synth $(SYNTH_DIR)/banned.log \
 	  --report $(CELL_SOURCES_TEST_DIR)/report.txt 2> $(CELL_SOURCES_TEST_DIR)/error.txt
 	grep 'final: 1 new cells of no known kind' $(CELL_SOURCES_TEST_DIR)/error.txt
+
+# TIMING FIGURES BY CLOCK
+# Worst setup and hold slack of each capture clock, the worst path under the
+# crossing bound and the worst hold paths, for each mode at the slow and the
+# fast corner. The final layout is timed with the sign-off run's parasitics,
+# one corner in a session.
+FIGURES_DIR        := $(CHECKS_DIR)/timing_figures
+FIGURES_SIGNOFF    ?= build/signoff/full
+FIGURES_HOLD_PATHS ?= 20
+# Two modes at two corners, each with setup and hold of both clocks and the crossing bound
+FIGURES_COUNT      := 20
+
+define figures_session
+	FIGURES_DEF=$(CHECKS_LAYOUT)/final.def FIGURES_SDC=constraints/$(1).sdc FIGURES_MODE=$(1) FIGURES_CORNER=$(2) \
+	FIGURES_LIBS="$(3)" FIGURES_SPEF=$(FIGURES_SIGNOFF)/parasitics/$(2).spef FIGURES_REPORT=$(FIGURES_DIR)/$(1)_$(2).rpt \
+	FIGURES_HOLD_PATHS=$(FIGURES_HOLD_PATHS) \
+	  timeout $(CLOCK_TIMEOUT) $(CLOCK_TOOL) -threads $(CHECKS_THREADS) -no_init -no_splash -exit \
+	  -log $(FIGURES_DIR)/$(1)_$(2).log scripts/timing_figures.tcl > /dev/null
+endef
+
+timing-figures:
+	$(call need_file,$(CHECKS_LAYOUT)/final.def,timing figures)
+	$(call need_file,$(FIGURES_SIGNOFF)/parasitics/$(SETUP_CORNER).spef,timing figures)
+	$(call need_file,$(FIGURES_SIGNOFF)/parasitics/$(HOLD_CORNER).spef,timing figures)
+	rm -rf $(FIGURES_DIR)
+	mkdir -p $(FIGURES_DIR)
+	$(call figures_session,func,$(SETUP_CORNER),$(SETUP_LIB_FILES))
+	$(call figures_session,func,$(HOLD_CORNER),$(HOLD_LIB_FILES))
+	$(call figures_session,shift,$(SETUP_CORNER),$(SETUP_LIB_FILES))
+	$(call figures_session,shift,$(HOLD_CORNER),$(HOLD_LIB_FILES))
+	grep -h '^FIGURE' $(FIGURES_DIR)/*.rpt | sort > $(FIGURES_DIR)/figures.txt
+	@test $$(wc -l < $(FIGURES_DIR)/figures.txt) -eq $(FIGURES_COUNT) || \
+	  { echo "timing figures: $$(wc -l < $(FIGURES_DIR)/figures.txt) of $(FIGURES_COUNT) figures"; exit 1; }
+	cat $(FIGURES_DIR)/figures.txt
+
+# A SPEF whose divider differs from the layout's must stop the figures.
+FIGURES_TEST_DIR := $(CHECKS_DIR)/timing_figures_test
+
+test-timing-figures:
+	$(call need_file,$(FIGURES_SIGNOFF)/parasitics/$(HOLD_CORNER).spef,timing figures test)
+	rm -rf $(FIGURES_TEST_DIR)
+	mkdir -p $(FIGURES_TEST_DIR)/parasitics
+	ln -s $(abspath $(FIGURES_SIGNOFF))/parasitics/$(SETUP_CORNER).spef $(FIGURES_TEST_DIR)/parasitics/
+	sed '0,/^\*DIVIDER \//s//*DIVIDER ./' $(FIGURES_SIGNOFF)/parasitics/$(HOLD_CORNER).spef \
+	  > $(FIGURES_TEST_DIR)/parasitics/$(HOLD_CORNER).spef
+	! $(MAKE) --no-print-directory timing-figures FIGURES_SIGNOFF=$(FIGURES_TEST_DIR) FIGURES_DIR=$(FIGURES_TEST_DIR)/run \
+	  > $(FIGURES_TEST_DIR)/run.txt 2>&1
+	grep -h 'divider \., where the layout' $(FIGURES_TEST_DIR)/run/*.log
