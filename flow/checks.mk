@@ -24,7 +24,7 @@ CLOCK_SPEF_HOLD  ?= $(wildcard $(CLOCK_DEF:.def=_$(HOLD_CORNER).spef))
 # Ports whose registers do not count as port registers in the clock report
 CLOCK_PORT_EXCLUDE ?= rst_n hresetn scan_*
 
-.PHONY: scan-shift pin-order clock-report timing-figures test-own-checks test-scan-shift test-pin-order test-clock-report \
+.PHONY: scan-shift pin-order clock-report timing-figures s3-paths test-own-checks test-scan-shift test-pin-order test-clock-report \
         test-cell-sources test-timing-figures
 
 define need_file
@@ -183,3 +183,19 @@ test-timing-figures:
 	! $(MAKE) --no-print-directory timing-figures FIGURES_SIGNOFF=$(FIGURES_TEST_DIR) FIGURES_DIR=$(FIGURES_TEST_DIR)/run \
 	  > $(FIGURES_TEST_DIR)/run.txt 2>&1
 	grep -h 'divider \., where the layout' $(FIGURES_TEST_DIR)/run/*.log
+
+# S3 PATHS
+# The engines' adder, compare and count-leading paths at the slow corner,
+# timed on a layout folder with the flow's own parasitics.
+S3_LAYOUT ?= $(CHECKS_LAYOUT)
+S3_REPORT ?= $(CHECKS_DIR)/s3_paths.rpt
+
+s3-paths:
+	$(call need_file,$(S3_LAYOUT)/final.def,S3 paths)
+	$(call need_file,$(S3_LAYOUT)/final_$(SETUP_CORNER).spef,S3 paths)
+	@mkdir -p $(dir $(S3_REPORT))
+	S3_DEF=$(S3_LAYOUT)/final.def S3_SPEF=$(S3_LAYOUT)/final_$(SETUP_CORNER).spef S3_SDC=constraints/func.sdc \
+	S3_LIBS="$(SETUP_LIB_FILES)" S3_REPORT=$(S3_REPORT) \
+	  timeout $(CLOCK_TIMEOUT) $(CLOCK_TOOL) -threads $(CHECKS_THREADS) -no_init -no_splash -exit \
+	  -log $(S3_REPORT:.rpt=.log) scripts/s3_paths.tcl > /dev/null
+	cat $(S3_REPORT)
