@@ -40,7 +40,7 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/stamps/cts.sum
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/stamps/route.sum
 	$(call run_stage,route,route) || { test ! -f $(LAYOUT_DIR)/global_route.def || \
 	  $(PYTHON_EXE) $(FLOW_DIR)/gds.py picture $(LAYOUT_DIR)/global_route.def $(LAYOUT_DIR)/global_route.png; exit 1; }
-	$(PYTHON) scripts/count_banned.py $(LAYOUT_DIR)/route.v
+	$(PYTHON) scripts/count_banned.py $(LAYOUT_DIR)/global_route.v $(LAYOUT_DIR)/route.v
 
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/stamps/final.sum
 	$(call run_stage,finish,final)
