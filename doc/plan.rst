@@ -13,8 +13,10 @@ The block is closed on sky130_fd_sc_hd at the ss 1.60 V 100 C corner at
 75 MHz, with the yield-approved cell list: no AND-OR-invert or OR-AND-invert
 gate of four or more inputs, no 4:1 mux, no 3-input XOR or XNOR, and nothing
 below drive strength 1. It is one flat level with ten SRAM macros. The requirements estimated
-36,000 cells. The first synthesis gave 20,300 (runs record r01), so the
-planned size is about 24,000 placed cells after scan, clock trees and repair.
+36,000 cells. Synthesis gives 20,812 cells and the ten macros, and the routed
+layout holds 27,715 placed cells without taps, fill and macros (runs record
+r09). That measured count is the planned size. Where the placed cells come
+from is given under `Clock tree and repair`_.
 What is seen at the ports and registers is specified in the interface
 specification, which this plan does not repeat.
 
@@ -269,6 +271,18 @@ ports, at 4.7 ns on both sides, leave 8.2 ns. No input reaches an output
 combinationally, because two budgets of 4.7 to 6.0 ns leave too little of
 13.3 ns.
 
+SRAM hold margin. The SRAM views give a hold time of -0.056 ns on every
+input at their only corner, typical. A slow or fast part may need a hold time
+of the same size with the opposite sign, +0.056 ns, so a path that just meets
+the typical view can miss by 0.112 ns. Hold checks at the SRAMs' clock pins
+therefore carry 0.112 ns on top of the clock's 0.05 ns uncertainty, 0.162 ns in
+all (``constraints/electrical.sdc``), and hold repair works to that at the fast
+corner. The worst such path in run r09 holds with +0.156 ns beyond the 0.162 ns
+(``u_bridge.cmd_wdata[2]`` to microcode bank 1's ``din0[2]`` at ff_n40C_1v95).
+The macros' read data come after the falling edge, so paths from SRAM outputs
+hold with about half a period to spare (+6.85 ns). These figures rest on
+typical-only SRAM models and are estimates.
+
 Throughput. The cluster must take one header every 24 cycles, which covers
 two gigabit ports at 64-byte frames. With 24 threads each thread has
 24 x 24 = 576 cycles for a header. A 64-instruction program takes 64 slots,
@@ -308,12 +322,14 @@ which is 82% of the bounding box (1 - 0.40 x 0.45), so the box is 6.817 mm2
 and its 4:3 sides are 3014.96 x 2261.22 um. We round W up to a multiple of
 five sites (0.46 um), so that 0.6 W falls on the site grid, and H to the
 nearest 0.5 um. The L is then 5.592 mm2, and the synthesized cells and macros
-fill 45.0% of it. After placement, with taps and repair buffers, the figure is
-47.9%.
+fill 45.0% of it. The placed cells, taps and macros of the routed layout fill
+48.4% of it, 47.2% without the taps (run r09).
 
 The notch has no rows, no power grid and a placement and routing blockage on
-met1 to met5. The LEF view describes the L with an OVERLAP outline, so the
-lookup block can abut it.
+met1 to met5. The LEF view gives the bounding box as its size and cuts its
+pins and obstructions to the L, because the kit's technology LEF defines no
+OVERLAP layer. The integration notes describe how the lookup block is placed
+in the notch.
 
 Macros are placed by the floorplan script relative to the outline's edges, so
 the same script serves the trial and the frozen outline.
@@ -393,6 +409,68 @@ parentheses are those of the frozen outline.
      - notch edge y = 0.55 H (the lookup block's south edge)
      - x 0.6 W + 20 to 0.6 W + 580 (1829.2 to 2389.2)
      - west to east: valid, tag, result
+
+Clock tree and repair
+---------------------
+
+Each clock gets one tree of ``clkbuf_4`` to ``clkbuf_16`` from a
+``clkbuf_16`` at its port, bounded to 0.2 ns of skew. The SRAM clock pins
+stay on the core clock's net as ordinary sinks, so that no separate macro
+tree clocks them early. Each must arrive within 0.3 ns of the mean arrival at
+the core flops, because an early SRAM clock eats the hold margin above and a
+late one the half-cycle read path. The skew bound keeps them inside that
+window by construction. A pin that still comes out more than 0.3 ns early gets
+a ``clkbuf_2`` in front of it, up to three rounds, before timing repair. In run
+r09 all 20 pins arrived between -0.152 and +0.263 ns of the 4.422 ns mean at
+6,354 flops (placement estimate), and none needed a buffer.
+
+The placer's own buffering during timing-driven global placement is not kept.
+It sized cells before placement had settled and left 7,327 rebuffer and
+1,464 remapped cells in the r07 layout, half as many cells again as synthesis
+gave. Design repair after legal placement cuts nets longer than 1 mm, because
+the repair's wire estimate passed a 1.2 mm net that extracted at 0.77 ns of
+slew against the 0.75 ns limit.
+
+The routed layout of run r09 holds 27,715 cells without taps, fill and macros,
+33% over the 20,812 of synthesis. The flow's ``reports/cell_sources.rpt``
+counts them by the step that added them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added by
+     - Cells
+     - Cause
+   * - slew and load repair
+     - 3,977
+     - long nets across the 3 mm outline. Nets that run between macro groups
+       get one or two buffers each, and the resets, which reach 1,501
+       ``RESET_B`` pins, need trees of their own
+   * - hold repair
+     - 1,097
+     - 660 on scan paths, from a flop's Q to the scan input of the next flop
+       on another clock-tree leaf, 268 in front of data inputs and 169 on
+       short logic paths from flops and ports
+   * - clock tree
+     - 937
+     - two trees over 6,457 flops, 20 SRAM clock pins and the clock gates
+   * - port buffers
+     - 364
+     - one for each port that switches
+   * - scan enable tree
+     - 300
+     - ``scan_en`` to every scan flop and clock gate
+   * - antenna diodes and buffers
+     - 158
+     - long nets on the router's lower layers
+   * - tie cells and scan output gates
+     - 72
+     - 
+
+Setup repair added no cells. The slew and hold classes are costs of the
+outline and of full scan. The outline was frozen at 45% utilization over an L
+whose macros sit at its edges, so the logic between them spans millimetres,
+and chains are stitched by location over the whole of each domain.
 
 Power
 -----

@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Timing is at ss_100C_1v60 in
 ``func`` (setup) and ff_n40C_1v95 (hold) unless the record says otherwise.
 Figures that involve the SRAM macros rest on their typical-only Liberty and
-are estimates. ``signoff.csv`` is written by ``signoff run --record`` (run r07)
+are estimates. ``signoff.csv`` is written by ``signoff run --record`` (run r09)
 and holds the figures that later runs are compared with.
 
 .. list-table::
@@ -109,3 +109,14 @@ and holds the figures that later runs are compared with.
      - 30,725 placed
      - 2,630,384 (cells 347,955)
      - `r08_clean_make_signoff.rst`
+   * - r09
+     - 58c4e3c
+     - rebuilt from synthesis without full adders, whole sign-off, SIGNOFF PASS
+     - +1.448
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 27,715 placed
+     - 2,639,716 (cells 357,286)
+     - `r09_closure_rebuild.rst`
