@@ -6,8 +6,409 @@ route lookup block sits in the notch at its northeast corner and abuts the
 cluster on the notch's two inner edges. The chip holds two clusters, one for
 each pair of gigabit ports.
 
-Resets shared with the neighbours
----------------------------------
+The measured figures in these notes were taken from the layout that sign-off
+run r09 passed, from that run's reports and from the views of the same
+layout. Each table names its source. Coordinates are in um from the
+cluster's origin, in its own orientation.
+
+Outline
+-------
+
+The outline is a 3015.30 x 2261.50 um bounding box with a notch of 40% of the
+width by 45% of the height cut out of its northeast corner.
+
+.. list-table:: Outline, ``DIEAREA`` of ``build/layout/final.def`` and ``SIZE`` of the LEF (r09)
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Area (mm2)
+   * - bounding box
+     - 0 to 3015.30
+     - 0 to 2261.50
+     - 6.819
+   * - notch
+     - 1809.18 to 3015.30
+     - 1243.825 to 2261.50
+     - 1.227
+   * - L
+     - bounding box less the notch
+     -
+     - 5.592
+
+.. list-table:: Corners of the L, in the order of ``DIEAREA`` (r09)
+   :header-rows: 1
+
+   * - Corner
+     - x (um)
+     - y (um)
+   * - southwest, the origin
+     - 0
+     - 0
+   * - northwest
+     - 0
+     - 2261.50
+   * - north end of the notch's west edge
+     - 1809.18
+     - 2261.50
+   * - inner corner of the notch
+     - 1809.18
+     - 1243.825
+   * - east end of the notch's south edge
+     - 3015.30
+     - 1243.825
+   * - southeast
+     - 3015.30
+     - 0
+
+The LEF gives the bounding box as its ``SIZE``. The kit's technology LEF
+defines no OVERLAP layer, so the L is described by the pins and obstructions
+alone, which are cut to it. The notch holds no shape of the cluster on any
+layer, and a comment at the head of the LEF names it. We did not obstruct the
+notch to mark the outline, because an obstruction on every routing layer
+there would cover the lookup block's own pins, and the top's router could not
+reach them.
+
+A placer takes the cluster's footprint as the whole bounding box, so no
+standard cell of the top is placed in the notch. The lookup block is placed
+by hand:
+
+- The lookup block is placed with status FIXED and its lower left corner at
+  (1809.18, 1243.825) um from the cluster's origin, in the cluster's own
+  orientation. Its west edge then lies on the notch edge x = 0.6 W and its
+  south edge on y = 0.55 H.
+- Its pins on those two edges must sit at the coordinates of the notch pin
+  table below, so that each pair meets at the shared edge.
+- A check of overlapping instances reports the two blocks as overlapping.
+  That overlap is the notch and is expected.
+
+The 375 signal pins lie on the west and south edges and on the two notch
+edges. Each pin reaches 1 um into the outline from its edge.
+
+.. list-table:: Signal pins by edge, LEF of the r09 layout
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Pins lie within (um)
+   * - ingress ``ing_*``
+     - west, x = 0
+     - met3
+     - y 1326.87 to 1708.65
+   * - AHB ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+     - west, x = 0
+     - met3
+     - y 255.19 to 1268.69
+   * - scan ``scan_*``
+     - west, x = 0
+     - met3
+     - y 43.03 to 237.13
+   * - egress ``egr_*``
+     - south, y = 0
+     - met2
+     - x 110.10 to 1440.10
+   * - lookup request ``lkq_*``
+     - notch, x = 1809.18
+     - met3
+     - y 1267.03 to 1708.65
+   * - lookup response ``lkr_*``
+     - notch, y = 1243.825
+     - met2
+     - x 1836.48 to 2381.72
+
+Supplies
+--------
+
+The block has one supply pair, ``VPWR`` and ``VGND``. The SRAMs' ``vccd1``
+and ``vssd1`` are joined to them inside the block. The block's grid has met1
+rails along the rows, met4 vertical straps of 1.6 um at a pitch of 54.28 um
+and met5 horizontal straps, which also cross the SRAMs' met4 supply pins. The
+notch has no grid.
+
+The supply pins are the met5 straps themselves. They are 1.6 um wide and
+repeat every 27.2 um for each net, and every VPWR strap lies 13.6 um above a
+VGND strap.
+
+.. list-table:: Supply pins, LEF and ``SPECIALNETS`` of the r09 layout
+   :header-rows: 1
+
+   * - Pin
+     - Use
+     - Straps on met5
+     - Width (um)
+     - Pitch (um)
+     - Lowest strap, y (um)
+     - Highest strap, y (um)
+   * - ``VPWR``
+     - power
+     - 82
+     - 1.6
+     - 27.2
+     - 31.84 to 33.44
+     - 2235.04 to 2236.64
+   * - ``VGND``
+     - ground
+     - 83
+     - 1.6
+     - 27.2
+     - 18.24 to 19.84
+     - 2248.64 to 2250.24
+
+.. list-table:: Strap ends, r09 layout
+   :header-rows: 1
+
+   * - Straps
+     - y (um)
+     - West end, x (um)
+     - East end, x (um)
+   * - 45 ``VGND``, 45 ``VPWR``, below the notch
+     - 18.24 to 1230.24
+     - 5.52
+     - 3009.78, 5.52 inside the east edge
+   * - 38 ``VGND``, 37 ``VPWR``, beside the notch
+     - 1242.24 to 2250.24
+     - 5.52
+     - 1807.58, 1.6 short of the notch edge
+
+The chip's grid must connect to every strap of both nets, because sign-off
+held each strap at its supply over its whole length (see `IR drop`_). met5 is
+the kit's top metal, and the LEF obstructs met5 between the straps. With no
+wire of the top over the L (see `Routing over and around the block`_), a
+strap can therefore be reached only on met5 at its ends, and the top's met5
+must run into the outline to meet them.
+
+- The 90 straps below the notch can be fed at the west edge and at the east
+  edge.
+- The 75 straps beside the notch end at the lookup block's west edge. They
+  can be fed only at the west edge, unless the lookup block carries met5
+  straps of the same nets at the same heights through to the cluster.
+
+IR drop
+~~~~~~~
+
+Sign-off's static analysis of run r09 leaves both rails far inside the limit
+of 3% of 1.8 V.
+
+.. list-table:: Static IR drop, ``ir`` check of run r09
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop (mV)
+     - Of 1.8 V
+     - Limit
+     - Worst point
+   * - ``VPWR``
+     - 0.790
+     - 0.044%
+     - 3%
+     - header bank 1 (``u_hdr.g_bank[1].u_bank.u_macro``) at (1145.17, 268.63)
+   * - ``VGND``
+     - 0.791
+     - 0.044%
+     - 3%
+     - microcode bank 1 (``u_fetch.g_bank[1].u_bank.u_macro``) at (531.53, 1207.03)
+
+The analysis rests on these assumptions:
+
+- Every instance draws its average power on the workload at tt_025C_1v80
+  (see `Power on the workload`_).
+- Each SRAM draws its Liberty power on the workload plus 5 mW.
+- The supplies are ideal over the met5 pin shapes, 82 of ``VPWR`` and 83 of
+  ``VGND``, so every strap sits at its supply over its whole length.
+
+The 3% is the block's share of the chip's drop. In the chip the drop of the
+top's grid adds to the block's own, and so does the drop along the met5
+straps, which the analysis took as ideal. The top's analysis must therefore
+include the straps from the points where it feeds them.
+
+Clocks
+------
+
+``clk`` and ``hclk`` are asynchronous in both modes. Both enter on the west
+edge among the AHB pins.
+
+.. list-table:: Clock ports
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Pin, west edge, met3
+     - Functional period
+     - Shift period
+     - Setup / hold uncertainty
+   * - ``clk``
+     - core
+     - y = 575.62
+     - 13.333 ns (75 MHz)
+     - 40 ns
+     - 0.40 / 0.05 ns
+   * - ``hclk``
+     - fabric
+     - y = 555.22
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.60 / 0.05 ns
+
+The table below gives the clock arrival from each clock port at the
+registers, with propagated clocks. The port budgets count from the arrival at
+the reference register (see `Constraints`_), which sign-off picks near the
+mean over the clock's registers. Its figures are the ``reference`` rows of
+``build/signoff/full/timing/func/<corner>/sta.tsv``, and the mean over all
+registers is the ``clock_arrival`` figure of the run's ``report.json``. The
+port registers are those on paths from and to the data ports. Their spread
+comes from ``make clock-report`` (``build/checks/clock/clock_report.txt``),
+which times the same layout with the flow's own parasitics at the slow and
+fast corners only.
+
+.. list-table:: Clock arrival at the registers (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Reference register, sign-off r09
+     - Mean of all registers, sign-off r09
+     - Port registers, min / mean / max, clock report on the r09 layout
+   * - ``clk``
+     - ss_100C_1v60
+     - 4.163
+     - 4.163
+     - 3.988 / 4.159 / 4.289
+   * - ``clk``
+     - tt_025C_1v80
+     - 2.284
+     - 2.284
+     - not read
+   * - ``clk``
+     - ff_n40C_1v95
+     - 1.516
+     - 1.516
+     - 1.453 / 1.487 / 1.522
+   * - ``hclk``
+     - ss_100C_1v60
+     - 1.092
+     - 1.084
+     - 0.975 / 1.101 / 1.127
+   * - ``hclk``
+     - tt_025C_1v80
+     - 0.591
+     - 0.589
+     - not read
+   * - ``hclk``
+     - ff_n40C_1v95
+     - 0.394
+     - 0.393
+     - 0.357 / 0.394 / 0.404
+
+The clock report counts 454 port registers on ``clk`` and 82 on ``hclk``, and
+leaves out ``rst_n``, ``hresetn`` and the scan ports.
+
+Port budgets
+------------
+
+Every port is registered inside the block, and no path runs from an input to
+an output. Sign-off assumed the external delays below, from
+``constraints/func.sdc``, ``constraints/shift.sdc`` and
+``signoff/pec_cluster.limits.toml``. They count from the clock's arrival at
+the reference register, as `Constraints`_ explains. Every minimum delay is
+0.0 ns.
+
+.. list-table:: Port budgets, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ingress ``ing_*``
+     - ``clk``
+     - 6.0
+     - 6.0
+   * - egress ``egr_*``
+     - ``clk``
+     - 5.3
+     - 5.3
+   * - lookup request and response ``lkq_*``, ``lkr_*``
+     - ``clk``
+     - 4.7
+     - 4.7
+   * - AHB ``ahb_*``
+     - ``hclk``
+     - 10.0
+     - 10.0
+   * - ``hresetn``
+     - ``hclk``
+     - 6.0
+     -
+   * - ``scan_en``, ``scan_in_core``, ``scan_out_core``
+     - ``clk``
+     - 6.0
+     - 6.0
+   * - ``scan_in_fab``, ``scan_out_fab``
+     - ``hclk``
+     - 6.0
+     - 6.0
+   * - ``rst_n``
+     - none
+     - at most 13.0 from the port, no removal check
+     -
+
+The AHB budget is half of the 20 ns fabric period. In the functional mode
+``scan_en`` is held at 0, so the scan ports' budgets only keep them
+constrained. In the shift mode every port but ``rst_n`` has an input and
+output delay of 12.0 ns against its own clock's 40 ns period.
+
+.. list-table:: Port drivers and loads assumed at sign-off
+   :header-rows: 1
+
+   * - Ports
+     - Driver
+     - Load
+   * - ``clk``, ``hclk``
+     - ``sky130_fd_sc_hd__clkbuf_8``
+     -
+   * - every other input
+     - ``sky130_fd_sc_hd__buf_4``
+     -
+   * - every output
+     -
+     - 20 fF
+
+Resets
+------
+
+.. list-table:: Reset ports
+   :header-rows: 1
+
+   * - Port
+     - Pin, west edge, met3
+     - Assertion and release
+     - Minimum low time
+     - Alone it
+   * - ``rst_n`` (core)
+     - y = 585.82
+     - asynchronous, released inside through a two-stage synchronizer on
+       ``clk`` and a plain two-stage synchronizer on ``hclk``
+     - 60 ns, three ``hclk`` cycles, which also covers three ``clk`` cycles
+     - resets every core-domain register and leaves every SRAM undefined.
+       ``ing_ready``, ``egr_valid`` and ``lkq_valid`` are 0 and ``lkr_valid``
+       is ignored while it is low and for two ``clk`` cycles after it rises.
+   * - ``hresetn`` (fabric)
+     - y = 565.42
+     - asserted asynchronously, released synchronously to the rising edge of
+       ``hclk`` by the AHB system
+     - 60 ns, three ``hclk`` cycles
+     - returns the AHB slave and the fabric side of the bridge to idle
+       (``ahb_readyout`` 1, ``ahb_resp`` 0). The core runs on and keeps its
+       registers and memories.
+
+The fabric side needs ``rst_n`` low for 60 ns, so that its synchronizer
+samples the reset on at least two ``hclk`` edges and ends the bridge transfer
+in flight before the core leaves reset. ``hresetn`` has no release
+synchronizer, so that the slave can take a transfer in the first ``hclk``
+cycle after the release, and its release is timed at the port against
+``hclk``.
 
 The ingress source, the egress sink and the lookup block must be reset by the
 same ``rst_n`` as the cluster. A core reset ends every transfer on these
@@ -15,14 +416,9 @@ ports. A header cut by the reset is lost, and its egress stream ends without
 ``egr_last``. A lookup in flight is dropped on both sides, so no response
 from before the reset can wake a thread after it.
 
-``rst_n`` must stay low for at least 60 ns. ``hresetn`` must stay low for at
-least 60 ns and be released synchronously to ``hclk``, as the AHB system's
-reset controller does for every AHB-Lite slave.
-
 After a core reset the microcode must be loaded again over AHB before any
-engine is enabled, because the reset leaves the contents of every SRAM
-undefined. Microcode can be written only between a core reset and the first
-write of ``CTRL`` that enables an engine.
+engine is enabled. Microcode can be written only between a core reset and the
+first write of ``CTRL`` that enables an engine.
 
 Lookup ports on the notch
 -------------------------
@@ -155,10 +551,121 @@ lkr_result[31]  y = 1243.825  x = 2381.650
 
 .. pin order end
 
+The pin order check (``scripts/pin_order.py``) on the DEF of the r09 layout
+finds every notch pin at the coordinate of this table.
+
 The lookup block answers each request exactly once, with the request's tag,
-in any order, and at most one response per cycle. Its request input and
-response output budgets are 4.7 ns each at 75 MHz, measured from the mean
-clock arrival at the cluster's port registers.
+in any order, and at most one response per cycle. Its request inputs and
+response outputs must meet the lookup budgets of `Port budgets`_.
+
+Routing over and around the block
+---------------------------------
+
+The block routes its signals on met1 to met4 and has no signal wire on met5
+(r09). met5 carries only the supply straps. The LEF obstructs li1 and met1 to
+met5 over the whole L, and leaves only the pin shapes free.
+
+- The top must route no signal over the L. The block's parasitics and timing
+  hold no wire of the top.
+- On met5 the top can reach only the ends of the straps (see `Supplies`_).
+- The notch is free of the cluster's shapes on every layer and belongs to
+  the lookup block. Its pins meet the cluster's at the notch edges.
+- Signal pins lie on met3 on the vertical edges and on met2 on the horizontal
+  edges, 1 um deep. The top connects to them from outside the outline.
+
+Power on the workload
+---------------------
+
+Sign-off run r09 measured the power of the workload test (``test=workload``)
+in the functional mode at tt_025C_1v80, with ``clk`` at 13.334 ns and
+``hclk`` at 20 ns. The activity comes from a simulation without cell delays,
+so glitch power is left out.
+
+.. list-table:: Power on the workload, ``power`` check of run r09
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - clock network
+     - 9.27
+   * - sequential cells
+     - 7.53
+   * - combinational cells
+     - 15.51
+   * - SRAM macros, ten
+     - 84.11
+   * - total
+     - 116.43
+
+Leakage is 0.13 mW of the total. The SRAM figure holds 34.1 mW of the macros'
+Liberty power on the workload, from ``build/signoff/full/power/instances.tsv``,
+and the 5 mW per macro that sign-off adds.
+
+Scan
+----
+
+The block has full scan with eight chains in each clock domain. The flops
+are stitched by location after the first global placement, so the order of
+each chain changes with every layout. The chains of the delivered layout are
+listed in ``build/layout/reports/scan_chains.rpt``, and test patterns must be
+made from that layout's netlist.
+
+.. list-table:: Scan chains, r09 layout
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Input and output ports
+     - Flops per chain
+     - Flops in all
+   * - ``core0`` to ``core7``
+     - ``clk``
+     - ``scan_in_core[i]`` to ``scan_out_core[i]``
+     - 794 (``core0`` to ``core5``), 793 (``core6``, ``core7``)
+     - 6350
+   * - ``fab0`` to ``fab7``
+     - ``hclk``
+     - ``scan_in_fab[i]`` to ``scan_out_fab[i]``
+     - 13 (``fab0`` to ``fab2``), 12 (``fab3`` to ``fab7``)
+     - 99
+
+``scan_en`` selects shift on every chain at once. It must be 0 in functional
+operation, and each scan output is then 0, since it is the AND of
+``scan_en`` and the last flop of its chain. Shift mode is entered by the
+tester as follows:
+
+- ``scan_en`` is held at 1. This also holds the synchronized core reset
+  inactive and opens every clock gate through its test enable.
+- ``hresetn`` is held high.
+- ``clk`` and ``hclk`` run at 40 ns.
+
+The reset synchronizer stages are on no chain. In the shift mode only the
+chains are timed, and sign-off run r09 found a worst setup slack of 8.923 ns
+at ss_100C_1v60. The simulation that shifts through the chains of the r09
+layout (``make scan-shift``) was not read.
+
+Estimates resting on the SRAM views
+-----------------------------------
+
+The SRAM macros have typical-only Liberty, so every figure below is an
+estimate:
+
+- Every slack and delay of a path that starts or ends at an SRAM, at every
+  corner and in both modes.
+- The derate on the SRAM cells, 0.90 early and 1.10 late, twice the 5% of the
+  standard cells (``constraints/electrical.sdc``).
+- The hold margin at the SRAM clock pins. Their view gives a hold time of
+  -0.056 ns on every input, and a fast part may hold with the opposite sign,
+  so hold checks there carry 0.162 ns of uncertainty, the clock's 0.05 ns
+  plus 0.112 ns (``constraints/electrical.sdc``).
+- The slew on the SRAM address and mask pins (208 pins), which is held to
+  the design's limit of 0.75 ns in place of the 0.04 ns of their view.
+- The SRAM power of 5 mW per macro (``[power]`` of
+  ``signoff/pec_cluster.limits.toml``), 50 mW of the 84.11 mW above, and with
+  it the workload power and the IR drop.
+
+Sign-off's DRC and LVS took the SRAMs as the kit's black boxes, and density
+was not checked (r09).
 
 Views
 -----
@@ -175,7 +682,7 @@ Views
    * - ``pec_cluster.gds``
      - the layout, with the SRAMs as the kit's cells
    * - ``pec_cluster.lef``
-     - abstract with pins, supply pins on met5 and obstructions on li1 to met5
+     - abstract with pins, supply pins on met5 and li1 to met5 obstructed over the L
    * - ``pec_cluster.v``
      - netlist for timing and simulation
    * - ``pec_cluster.pg.v``
@@ -198,8 +705,9 @@ top.
 The timing models carry no on-chip variation. The top must time them with
 propagated clocks and apply its own derates to them as to any cell (5% on cell
 and net delays, as ``constraints/electrical.sdc`` sets for the block). With an
-ideal clock the timer takes the model's clock tree delay off every arc, about
-3.9 ns on ``clk`` at the slow corner.
+ideal clock the timer takes the model's clock tree delay off every arc. In the
+slow model of the r09 layout that delay on ``clk`` is 3.72 ns (minimum) to
+4.23 ns (maximum) for a sharp input edge.
 
 The parasitics are extracted from the routed DEF by OpenROAD's extractor with
 sign-off's rules, maximum RC at ss, nominal at tt and minimum at ff
@@ -207,35 +715,6 @@ sign-off's rules, maximum RC at ss, nominal at tt and minimum at ff
 the kit's technology LEF (mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohm),
 because the platform's LEF gives the cuts none. The files equal sign-off's
 own.
-
-Outline in the LEF
-~~~~~~~~~~~~~~~~~~
-
-An OVERLAP layer is the usual way to give a LEF macro an L outline, but the
-kit's technology LEF defines no such layer. The router and OpenROAD both warn
-(``ODB-0176``, undefined layer OVERLAP) and drop those rectangles, so a reader
-with the kit's files saw the bounding box anyway.
-
-The LEF therefore has no OVERLAP rectangles. Its ``SIZE`` is the bounding box,
-3015.30 x 2261.50 um, and its obstructions and pins are cut to the L. The
-notch (x from 1809.18 to 3015.30 um, y from 1243.825 to 2261.50 um) holds no
-shape of the cluster on any layer, and the LEF names it in a comment. We did
-not obstruct the notch to mark the outline, because such an obstruction on
-every routing layer would cover the lookup block's own pins, and the top's
-router could not reach them.
-
-A placer takes the cluster's footprint as the whole bounding box, so no
-standard cell of the top is placed in the notch. The lookup block is placed
-by hand:
-
-- The lookup block is placed with status FIXED and its lower left corner at
-  (1809.18, 1243.825) um from the cluster's origin, in the cluster's own
-  orientation. Its west edge then lies on the notch edge x = 0.6 W and its
-  south edge on y = 0.55 H.
-- Its pins on those two edges must sit at the coordinates of the notch pin
-  table above, so that each pair meets at the shared edge.
-- A check of overlapping instances reports the two blocks as overlapping.
-  That overlap is the notch and is expected.
 
 Netlists
 ~~~~~~~~
@@ -252,14 +731,14 @@ Constraints
 The SDC files hold the clocks, the port budgets, the output load of 20 fF, the
 derates, the slew limit and the exceptions of ``constraints/``. They hold no
 ``set_driving_cell``, since the top drives the ports. Sign-off assumed the
-drivers of the Clocks section below.
+drivers of `Port budgets`_.
 
 Input and output delays count from the clock's arrival at one register's
 clock pin (``-reference_pin``). That register is the one whose clock arrival
-is nearest the mean arrival over the clock's registers at that corner. At the
-slow corner the mean is about 4.33 ns on ``clk`` and 1.38 ns on ``hclk``. The
-register differs between corners, so each mode has an SDC for each corner,
-and its name changes with every layout.
+is nearest the mean arrival over the clock's registers at that corner.
+`Clocks`_ gives that arrival for each clock and corner. The register differs
+between corners, so each mode has an SDC for each corner, and its name
+changes with every layout.
 
 Cell list
 ~~~~~~~~~
@@ -299,10 +778,3 @@ A missing or unreadable view, or a figure out of bounds, ends the read-back
 with a non-zero exit and a line that names it. ``make test-views-readback``
 feeds it a LEF without one pin, a missing LEF and the slow SPEF at the fast
 corner, and passes only if each of them fails.
-
-Clocks
-------
-
-``clk`` and ``hclk`` are asynchronous. Both enter on the west edge among the
-AHB pins. Their drivers are taken as ``sky130_fd_sc_hd__clkbuf_8``, data
-drivers as ``sky130_fd_sc_hd__buf_4`` and every output load as 20 fF.

@@ -23,10 +23,10 @@ RC_RULES_ff_n40C_1v95 = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
 # LEF OBSTRUCTIONS
 # The abstract also obstructs nwell and pwell, with some 400,000 rectangles
-# that no router reads, so those layers are dropped. met5 holds the supply
-# pins, and its obstruction leaves them free.
+# that no router reads, so those layers are dropped. The obstructions leave
+# the pins free: signal pins on met2 and met3, supply pins on met5.
 LEF_OBSTRUCTION_LAYERS = li1 met1 met2 met3 met4 met5
-LEF_OPEN_PIN_LAYERS = met5
+LEF_OPEN_PIN_LAYERS = met2 met3 met5
 
 # SESSIONS
 # $(call run_views,SESSION,SETTINGS): one session of the router on $(FINAL),

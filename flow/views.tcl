@@ -43,8 +43,10 @@ if {$session eq "abstract"} {
   # ABSTRACT AND NETLISTS
   # Fill, tap, decap and endcap cells have no signal pin. They are left out
   # of the timing netlist and kept in the one for LVS, which must hold every
-  # instance of the GDS.
-  write_abstract_lef $views_dir/abstract.lef
+  # instance of the GDS. Every routing layer is obstructed over the whole
+  # block, because its wiring leaves gaps on met2 to met4 that a top's router
+  # would otherwise use.
+  write_abstract_lef -bloat_occupied_layers $views_dir/abstract.lef
   set physical [physical_only_masters]
   puts "left out of the timing netlist: $physical"
   write_verilog -remove_cells $physical $views_dir/$top.v
