@@ -30,7 +30,7 @@ NETLIST   := $(SYNTH_DIR)/$(TOP).synth.v
 # The early sign-off run takes the synthesized netlist until the layout include names its placed DEF
 EARLY_INPUT ?= $(NETLIST)
 
-.PHONY: all cells synth test-cells early bench ci signoff own-checks clean FORCE
+.PHONY: all cells synth test-cells early bench ci signoff release own-checks clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -112,11 +112,16 @@ ci:
 # The whole sign-off run on the final layout, then the project's own checks
 # of what the command does not measure.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS = check-floorplan scan-shift pin-order clock-report timing-figures test-own-checks xcheck
+OWN_CHECKS = check-floorplan scan-shift pin-order clock-report timing-figures views-readback test-views-readback \
+             test-own-checks xcheck
 
 signoff: synth place gds views
 	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) --out build/signoff/full
 	$(MAKE) --no-print-directory own-checks
+
+# The release bars on the same build; nothing may be open.
+release:
+	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) --release --out build/signoff/release
 
 own-checks:
 	@pass=0; fail=0; \
