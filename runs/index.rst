@@ -120,3 +120,25 @@ and holds the figures that later runs are compared with.
      - 27,715 placed
      - 2,639,716 (cells 357,286)
      - `r09_closure_rebuild.rst`
+   * - r10
+     - 283b9d0
+     - hand-off views read back, first on r07, then on the release layout
+     - +1.448 (views)
+     - 0
+     - +0.090 (views)
+     - 
+     - 
+     - 
+     - 
+     - `r10_views_readback.rst`
+   * - r11
+     - 283b9d0
+     - clean checkout to GDS and views, whole sign-off, own checks
+     - +1.448
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 27,715 placed
+     - 2,639,716 (cells 357,286)
+     - `r11_clean_make_signoff.rst`

@@ -1,10 +1,53 @@
 r10: hand-off views and their read-back
 =======================================
 
-``make views`` and ``make views-readback
-READBACK_SIGNOFF=<r07 report.json>`` on the layout of r07, 4 jobs. The views
-took under two minutes and the read-back under one. The figures below are
-held to those of the whole sign-off run of the same layout.
+``make views`` and ``make views-readback`` were first run on the layout of
+r07, 4 jobs, held to the figures of that layout's whole sign-off run. The
+views took under two minutes and the read-back under one. They were then run
+again on the release layout, inside ``make own-checks`` of run r11 at commit
+283b9d0, held to that run's sign-off report.
+
+Release layout
+--------------
+
+Every slack of the timing netlist with the views' SPEF and SDC equals
+sign-off's at every mode and corner:
+
+.. code-block:: text
+
+   sign-off figures from build/signoff/full/report.json, tolerance 5.0 ps
+   mode   corner        check       views   sign-off  diff ps
+   func   ss_100C_1v60  setup    1.448058   1.448058     0.00
+   func   ss_100C_1v60  hold     0.395097   0.395097     0.00
+   func   tt_025C_1v80  setup    3.506817   3.506817     0.00
+   func   tt_025C_1v80  hold     0.178172   0.178172     0.00
+   func   ff_n40C_1v95  setup    4.330764   4.330764     0.00
+   func   ff_n40C_1v95  hold     0.090092   0.090092     0.00
+   shift  ss_100C_1v60  setup    8.923054   8.923053     0.00
+   shift  ss_100C_1v60  hold     0.395097   0.395097     0.00
+   shift  tt_025C_1v80  setup   10.929217  10.929217     0.00
+   shift  tt_025C_1v80  hold     0.178172   0.178172     0.00
+   shift  ff_n40C_1v95  setup   11.713191  11.713190     0.00
+   shift  ff_n40C_1v95  hold     0.090092   0.090092     0.00
+   PASS slack
+
+The LEF now obstructs li1 and met1 to met5 over the whole L and leaves only
+the pin shapes free. Before that change its obstructions were the block's
+own shapes, which left 29 to 36% of the L open on met2 to met4 of the r09
+layout for a top's router, although the block's timing holds no wire of the
+top. The read-back
+of the new LEF with the kit's technology, cell and SRAM LEFs gave no message,
+377 pins (375 signal, 2 supply), no shape outside the die and obstructions on
+every layer from li1 to met5.
+
+The timing models agree with the netlist within 1.4 ps at every compared port
+and corner but for the core outputs at ss, where the model's clock-to-output
+is up to 8.1 ps slower (``lkq_key[0]``), inside the 10 ps that the read-back
+allows on that side. The failing-input test (``make test-views-readback``)
+failed each of its three bad inputs as intended.
+
+First read-back, r07 layout
+---------------------------
 
 The views of r07 failed to match sign-off in three ways, and each view was
 fixed:
