@@ -142,3 +142,14 @@ and holds the figures that later runs are compared with.
      - 27,715 placed
      - 2,639,716 (cells 357,286)
      - `r11_clean_make_signoff.rst`
+   * - r12
+     - 283b9d0
+     - release run on the r11 build, SIGNOFF PASS with the release bars
+     - +1.448
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 27,715 placed
+     - 2,639,716 (cells 357,286)
+     - `r12_release.rst`
