@@ -7,6 +7,7 @@ ECO_DIR       := build/eco
 ECO_SRC       := $(ECO_DIR)/src
 ECO_DESIGN    := eco/design.json
 ECO_SOURCES   := eco/reload.patch
+ECO_RENEW     := eco/renew.txt
 ECO_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).synth.v
@@ -16,7 +17,7 @@ ECO_CONFIG    := signoff/$(TOP)_eco.toml
 # Scan ports that only the layout drives, and the inputs held in the patch's comparison
 ECO_SCAN_OUTPUTS := $(foreach domain,core fab,$(foreach bit,0 1 2 3 4 5 6 7,scan_out_$(domain)[$(bit)]))
 
-.PHONY: eco-src eco-synth eco-patch eco-gds eco-views eco-views-readback eco-xcheck eco-equiv
+.PHONY: eco-src eco-synth eco-patch eco-gds eco-views eco-views-readback eco-xcheck eco-equiv eco-except eco-except-check test-eco-except
 
 eco-src: $(ECO_SRC)/.patched
 eco-synth: $(ECO_SYNTH_DIR)/banned.log
@@ -52,14 +53,15 @@ $(ECO_SYNTH_DIR)/banned.log: $(ECO_SYNTH_DIR)/count.stamp
 
 # PATCH
 # The registers and outputs whose next state differs between the released
-# layout and the new netlist, with their fan-in cones from the new netlist.
-$(ECO_DIR)/patch.stamp: scripts/eco_patch.py $(ECO_NETLIST) $(LAYOUT_DIR)/final.odb $(LIB_FILES) FORCE
+# layout and the new netlist, with their fan-in cones from the new netlist,
+# and the renewed registers of $(ECO_RENEW) with theirs.
+$(ECO_DIR)/patch.stamp: scripts/eco_patch.py $(ECO_NETLIST) $(LAYOUT_DIR)/final.odb $(LIB_FILES) $(ECO_RENEW) FORCE
 	$(stamp)
 
 $(ECO_PATCH_TCL): $(ECO_DIR)/patch.stamp $(ECO_SYNTH_DIR)/banned.log
 	python3 scripts/eco_patch.py --new $(ECO_NETLIST) --layout $(LAYOUT_DIR)/final.v --lib $(LIB_FILES) \
 	  --top $(TOP) --clock $(CHECKS_CLOCKS) --hold scan_en=0 --ignore-ports $(ECO_SCAN_OUTPUTS) \
-	  --tcl $@ --report $(ECO_DIR)/patch.rpt
+	  --renew $(shell grep -v '^#' $(ECO_RENEW)) --tcl $@ --report $(ECO_DIR)/patch.rpt
 
 # LAYOUT, VIEWS AND CHECKS OF THE ECO
 # The ECO stages themselves stand in flow/route.mk beside the others.
@@ -81,6 +83,25 @@ eco-views-readback:
 eco-equiv: $(ECO_SYNTH_DIR)/banned.log
 	$(MAKE) --no-print-directory equiv RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(LAYOUT_DIR)/eco.v \
 	  EQ_DIR=$(shell realpath -m $(ECO_DIR)/equivalence)
+
+# The frozen check's list of removed cells, written from the cells that the
+# patch round swept; the check fails when the configuration's list is stale,
+# and its test gives it a list with one name dropped.
+ECO_SWEPT := $(LAYOUT_DIR)/reports/eco_patch_swept.rpt
+
+eco-except: $(LAYOUT_DIR)/eco_patch.odb
+	python3 scripts/frozen_except.py $(ECO_CONFIG) $(ECO_SWEPT)
+
+eco-except-check: $(LAYOUT_DIR)/eco_patch.odb
+	python3 scripts/frozen_except.py --check $(ECO_CONFIG) $(ECO_SWEPT)
+
+test-eco-except: $(LAYOUT_DIR)/eco_patch.odb
+	@mkdir -p $(ECO_DIR)/except-test
+	awk '/^except = \[/ { inside = 1; print; next } inside && !dropped && /^  "/ { dropped = 1; next } { print }' \
+	  $(ECO_CONFIG) > $(ECO_DIR)/except-test/stale.toml
+	@if python3 scripts/frozen_except.py --check $(ECO_DIR)/except-test/stale.toml $(ECO_SWEPT); then \
+	  echo "FAIL test-eco-except: a list with one name dropped passed"; exit 1; fi
+	@echo "PASS test-eco-except: a list with one name dropped fails"
 
 # Four-state reset check of the changed RTL
 eco-xcheck: $(ECO_SRC)/.patched

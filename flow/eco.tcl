@@ -397,6 +397,26 @@ if {$::env(ECO_PATCH) ne ""} {
     }
   }
 
+  # SPREAD
+  # The rounds above pull a large patch into a few gcells. Global placement,
+  # with every other cell locked, then spreads the new cells to the target
+  # density from where they stand, and leaves the netlist as it is.
+  set new_names {}
+  foreach inst $patch_cells {
+    dict set new_names [$inst getName] 1
+  }
+  set spread_locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend spread_locked $inst
+    }
+  }
+  global_placement -incremental -density $::env(ECO_PLACE_DENSITY) -keep_resize_below_overflow 0
+  foreach inst $spread_locked {
+    $inst setPlacementStatus PLACED
+  }
+
   set report [open $summary a]
   puts $report "patch: [llength $eco_cells] cells copied, $ties tie cells, [llength $eco_rewires] pins rewired"
   puts $report "patch: [llength $eco_removed] registers removed, [llength $swept_cells] cells swept with them"
@@ -415,11 +435,18 @@ if {$::env(ECO_PATCH) ne ""} {
 # RELEASED CELLS
 # Cells of the released layout keep their size and place. Only the patch's
 # cells and what the ECO adds, whose names start with eco_, may be resized.
+# Repair may also move the cells that it works on, so the released cells
+# stay locked in place until the legalization below is done.
 set held {}
+set held_placed {}
 foreach inst [$block getInsts] {
   if {![string match eco_* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
     $inst setDoNotTouch 1
     lappend held $inst
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held_placed $inst
+    }
   }
 }
 
@@ -480,7 +507,7 @@ foreach inst [$block getInsts] {
 }
 set_placement_padding -masters [get_lib_cells -quiet */sky130_fd_sc_hd__conb_1] -left 1 -right 1
 detailed_placement
-foreach inst $locked {
+foreach inst [concat $locked $held_placed] {
   $inst setPlacementStatus PLACED
 }
 check_placement

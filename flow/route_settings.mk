@@ -57,3 +57,6 @@ export ECO_HOLD_MARGIN = 0.02
 export ECO_HOLD_BUFFER = sky130_fd_sc_hd__dlygate4sd3_1
 export ECO_HOLD_BUFFER_LIMIT = 200
 export ECO_TIE_CELL = sky130_fd_sc_hd__conb_1
+# Target density to which the patch's new cells are spread among the locked
+# released cells. The engines' ALU areas hold about 40% logic.
+export ECO_PLACE_DENSITY = 0.5

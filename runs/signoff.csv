@@ -14,7 +14,7 @@ pec_cluster,synth_cells,20812
 pec_cluster,timed_endpoints,29668
 pec_cluster,wire_length_um,2.58471e+06
 pec_cluster-eco,bench_cycles_per_header,21.71
-pec_cluster-eco,cell_area_um2,359283
+pec_cluster-eco,cell_area_um2,360496
 pec_cluster-eco,core_area_um2,6.7579e+06
 pec_cluster-eco,die_area_um2,6.8191e+06
 pec_cluster-eco,excepted_endpoints,344
@@ -22,8 +22,8 @@ pec_cluster-eco,exceptions,8
 pec_cluster-eco,hold_slack_ns,0.090093
 pec_cluster-eco,max_delays_ns,13
 pec_cluster-eco,period_ns,13.333
-pec_cluster-eco,power_mw,116.922
-pec_cluster-eco,setup_slack_ns,0.588598
+pec_cluster-eco,power_mw,116.969
+pec_cluster-eco,setup_slack_ns,0.44122
 pec_cluster-eco,synth_cells,20693
 pec_cluster-eco,timed_endpoints,29663
-pec_cluster-eco,wire_length_um,2.65185e+06
+pec_cluster-eco,wire_length_um,2.62054e+06

@@ -332,6 +332,8 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[], metavar="PORT=VALUE")
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--ignore-ports", nargs="*", default=[], help="outputs that only the layout drives")
+    parser.add_argument("--renew", nargs="*", default=[], metavar="REGISTER",
+                        help="registers whose cones are copied from the new netlist although their next state is unchanged")
     parser.add_argument("--tcl", required=True, help="patch for the layout stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -347,7 +349,8 @@ def main():
         library = read_liberty(args.lib)
         new = Netlist(args.new, args.top, library)
         layout = Netlist(args.layout, args.top, library)
-        patch = build_patch(new, layout, Signatures(new, held), Signatures(layout, held), args.ignore_ports)
+        patch = build_patch(new, layout, Signatures(new, held), Signatures(layout, held), args.ignore_ports,
+                            args.renew)
     except PatchError as error:
         print(f"eco patch: {error}", file=sys.stderr)
         return 1
@@ -358,7 +361,7 @@ def main():
     return 0
 
 
-def build_patch(new, layout, new_signatures, layout_signatures, ignored_ports):
+def build_patch(new, layout, new_signatures, layout_signatures, ignored_ports, renewed_names=()):
     new_ends = endpoints(new)
     layout_ends = endpoints(layout)
     layout_registers = {register_key(n): n for n in layout.insts if layout.holds_state(n)}
@@ -367,6 +370,10 @@ def build_patch(new, layout, new_signatures, layout_signatures, ignored_ports):
     # A changed register keeps the clock of the layout, so its enable must
     # not change. Its data pin takes the new data.
     changed = []
+    renewed = []
+    unknown = sorted(set(renewed_names) - {key[0] for key in new_ends if key[1] == "next"})
+    if unknown:
+        raise PatchError(f"no register to renew: {' '.join(unknown)}")
     for key, (name, net) in sorted(new_ends.items()):
         if key[0] == "port" and key[1] in ignored_ports:
             continue
@@ -377,6 +384,8 @@ def build_patch(new, layout, new_signatures, layout_signatures, ignored_ports):
         layout_name, layout_net = layout_ends[key]
         if endpoint_value(new, new_signatures, key, name, net) == \
            endpoint_value(layout, layout_signatures, key, layout_name, layout_net):
+            if key[1] == "next" and key[0] in renewed_names:
+                renewed.append(((key[0], "D"), new.insts[name][1]["D"]))
             continue
         if key[1] == "next":
             if enable_value(new, new_signatures, name) != enable_value(layout, layout_signatures, layout_name):
@@ -391,8 +400,14 @@ def build_patch(new, layout, new_signatures, layout_signatures, ignored_ports):
             raise PatchError(f"output port {key[1]} changes; the port buffers are not patched")
 
     # NETS OF THE LAYOUT BY SIGNATURE
-    # A register's own output is preferred to its buffered copies, and logic
-    # to buffers.
+    # Of several nets with the same values, the one with the strongest driver
+    # takes the new loads, since the released drivers keep their size; among
+    # drivers of one strength a register's own output comes first, then logic,
+    # then buffers.
+    def strength(master):
+        match = re.search(r"_(\d+)$", master)
+        return int(match.group(1)) if match else 0
+
     reusable = {}
     for net, (name, pin) in layout.driver.items():
         if name == "port":
@@ -409,20 +424,45 @@ def build_patch(new, layout, new_signatures, layout_signatures, ignored_ports):
             continue
         else:
             rank = 1
+        rank = (-strength(master), rank)
         if value not in reusable or rank < reusable[value][0]:
             reusable[value] = (rank, name, pin)
+
+    # RENEWED CONES
+    # A renewed register's cone takes the new netlist's structure wherever
+    # that structure has no counterpart in the layout: a net is copied if it
+    # or any net of its fan-in has no net of the same value, or of the
+    # complementary value, in the layout. Nets whose whole fan-in has
+    # counterparts are taken from the layout as for a changed register.
+    complements = {(~value) & MASK for value in reusable}
+    foreign = {}
+
+    def unmatched(net):
+        if net in foreign:
+            return foreign[net]
+        if net in ("1'b0", "1'b1") or new.driver[net][0] == "port" or new.holds_state(new.driver[net][0]):
+            foreign[net] = False
+            return False
+        value = new_signatures.net(net)
+        result = rare(value) or (value not in reusable and value not in complements)
+        master, pins = new.insts[new.driver[net][0]]
+        for p, n in pins.items():
+            if new.direction(master, p) == "input" and unmatched(n):
+                result = True
+        foreign[net] = result
+        return result
 
     cells = []
     created = {}
     counter = [0]
 
-    def resolve(net):
+    def resolve(net, renewal=False):
         if net in ("1'b0", "1'b1"):
             return ("const", net[-1])
         value = new_signatures.net(net)
         if value == 0 or value == MASK:
             return ("const", "1" if value else "0")
-        if not rare(value) and value in reusable:
+        if not rare(value) and value in reusable and not (renewal and unmatched(net)):
             _, name, pin = reusable[value]
             return ("pin", name, pin)
         if net in created:
@@ -438,14 +478,16 @@ def build_patch(new, layout, new_signatures, layout_signatures, ignored_ports):
         connections = [(pin, ("net", out_net))]
         for p, n in sorted(pins.items()):
             if new.direction(master, p) == "input":
-                connections.append((p, resolve(n)))
+                connections.append((p, resolve(n, renewal)))
         cells.append((f"eco_cell_{number}", master, connections, name))
         return ("net", out_net)
 
     rewires = []
     for key, net in changed:
         rewires.append((layout_registers.get(key[0], key[0]), key[1], resolve(net), key[0]))
-    return {"cells": cells, "rewires": rewires, "removed": removed, "changed": changed}
+    for key, net in renewed:
+        rewires.append((layout_registers.get(key[0], key[0]), key[1], resolve(net, True), key[0]))
+    return {"cells": cells, "rewires": rewires, "removed": removed, "changed": changed, "renewed": renewed}
 
 
 def tcl_word(text):
@@ -477,6 +519,7 @@ def write_tcl(patch, path):
 
 def summary(patch):
     yield f"endpoints changed: {len(patch['changed'])}"
+    yield f"endpoints renewed: {len(patch['renewed'])}"
     yield f"cells copied: {len(patch['cells'])}"
     yield f"registers removed: {len(patch['removed'])}"
 
@@ -487,6 +530,9 @@ def write_report(patch, path):
             stream.write(line + "\n")
         stream.write("\nchanged endpoints\n")
         for key, _ in patch["changed"]:
+            stream.write(f"  {key[0]}/{key[1]}\n")
+        stream.write("\nrenewed endpoints (next state unchanged, cone copied)\n")
+        for key, _ in patch["renewed"]:
             stream.write(f"  {key[0]}/{key[1]}\n")
         stream.write("\nremoved registers\n")
         for name in patch["removed"]:
