@@ -24,43 +24,45 @@ Microcode reload).
 
 Sign-off's frozen check held the ports, pin shapes, pin order, outline,
 placement of every release 1.0 cell and the clock tree to those of release
-1.0 (run r14), so every table below that describes the outline, pins,
-supplies, routing rules and clocks holds for both releases. The figures that
-moved are given here, each from the whole sign-off run of its layout.
+1.0 (runs r17 and r18), so every table below that describes the outline,
+pins, supplies, routing rules and clocks holds for both releases. The
+release 1.1 layout also holds engine 2's count tree as the new synthesis
+built it (plan, section Renewed cones). The figures that moved are given
+here, each from the whole sign-off run of its layout.
 
 .. list-table:: Figures that the ECO moved
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (r11)
-     - Release 1.1 (r14)
+     - Release 1.1 (r18)
    * - setup slack, ``clk`` in ``func`` at ss
      - +1.448 ns
-     - +0.589 ns
+     - +0.441 ns
    * - hold slack at ff
      - +0.090 ns
      - +0.090 ns
    * - clock skew, ``clk`` at ss
      - 0.506 ns
-     - 0.546 ns
+     - 0.518 ns
    * - port skew
      - 0.152 ns
-     - 0.155 ns
+     - 0.153 ns
    * - power on the workload, typical
      - 116.43 mW
-     - 116.92 mW
+     - 116.97 mW
    * - cell area
      - 357,286 um2
-     - 359,283 um2
+     - 360,496 um2
    * - wire length
      - 2.585 m
-     - 2.652 m
+     - 2.621 m
    * - scan chain ``core2``
      - 794 flops
      - 793 flops (the lock register left it)
    * - static IR drop fed at the strap ends (own check)
      - 10.83 / 10.99 mV
-     - 10.84 / 11.04 mV
+     - 10.85 / 11.03 mV
 
 Outline
 -------
@@ -257,22 +259,22 @@ end of the 90 straps below the notch.
      - Worst point
    * - ``VPWR``
      - 10.83 mV (0.60%)
-     - 10.84 mV (0.60%)
+     - 10.85 mV (0.60%)
      - 18 mV (1.0%)
-     - supply pin of an SRAM (header bank 1 in 1.0, microcode bank 0 in 1.1)
+     - supply pin of header bank 1
    * - ``VGND``
      - 10.99 mV (0.61%)
-     - 11.04 mV (0.61%)
+     - 11.03 mV (0.61%)
      - 18 mV (1.0%)
      - supply pin of microcode bank 0
 
 The worst standard cell drops 7.3 mV on ``VPWR`` and 7.1 mV on ``VGND``.
 The power is the workload's at tt_025C_1v80 from the sign-off run of each
-layout, plus 5 mW for each SRAM, 116.4 mW and 116.9 mW in all.
+layout, plus 5 mW for each SRAM, 116.4 mW and 117.0 mW in all.
 
 Sign-off's ``ir`` check assumes an ideal supply over every met5 pin shape,
 so each strap sits at its supply over its whole length. On that assumption it
-reads 0.791 mV (0.044%) on both rails of both layouts (runs r11 and r14).
+reads 0.791 mV (0.044%) on both rails of both layouts (runs r11 and r18).
 That figure leaves out the drop along the straps and is not the block's share.
 
 The top must therefore feed every strap at its end on the outline with at
@@ -696,7 +698,7 @@ The reset synchronizer stages are on no chain. In the shift mode only the
 chains are timed, and sign-off run r09 found a worst setup slack of 8.923 ns
 at ss_100C_1v60. The simulation that shifts random patterns through all 16
 chains of the netlist (``make scan-shift``) passed on the release 1.0 layout
-(run r11) and on the release 1.1 layout (run r14), where ``core2`` holds 793
+(run r11) and on the release 1.1 layout (run r18), where ``core2`` holds 793
 flops after the ECO took the microcode lock register out of it. The chains of
 release 1.1 are listed in ``build/layout/reports/eco_scan_chains.rpt``.
 
@@ -832,11 +834,13 @@ from ``build/signoff/full/report.json``, or from the file that
   below. The 16 scan outputs (0 in ``func``), the unread AHB inputs and
   ``scan_en`` (case analysis) have no arc and are listed with that reason,
   and the hold check of ``rst_n`` is a false path in both.
-- At ss the models of both layouts miss that bound at 15 ``egr_data`` outputs
-  driven by a ``dlygate4sd3_1``, whose clock-to-output is 10.4 to 10.5 ps
-  later in the model than in the netlist. The model is late, which is the
-  safe side for the top's setup, and the miss stands open (runs record r14).
-  tt and ff lie within 2.9 ps.
+- At ss the models of both layouts miss that bound at 15 ``egr_data``
+  outputs, whose clock-to-output is 10.4 to 10.5 ps later in the model than
+  in the netlist. The model writer gives every output a second
+  clock-to-output arc from ``clk``, 2 to 10.7 ps later than the first at ss,
+  and a timer takes the later one (runs record r17). The model is late, which
+  is the safe side for the top's setup, and the miss stands open. tt and ff
+  lie within 2.9 ps.
 - The netlists, the GDS and the cell list copies are checked for what the
   tables above say.
 

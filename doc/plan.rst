@@ -740,12 +740,35 @@ The ECO stage (``flow/eco.tcl``) then works on the database in two rounds.
 The first copies the cones, rewires the changed pins, removes the cells left
 without a load, takes the removed register out of its scan chain by joining
 its scan input to its successor, places the new cells at the mean place of
-their neighbours and reroutes only the nets whose pins changed. Every cell of
-1.0 is locked and untouchable by repair, so only new cells and the buffers
-that repair adds can move or change size. Cells that the ECO adds take a name
+their neighbours, spreads them by an incremental global placement to a
+target density of 0.5 with every other cell locked, and reroutes only the
+nets whose pins changed. Every cell of 1.0 stays locked in place and
+untouchable by repair until the new cells are legal, so only new cells and
+the buffers that repair adds can move or change size. Cells that the ECO adds take a name
 beginning with ``eco_``. The second round repairs setup on the first
 round's extracted wires with the same rules. Both rounds count banned cells
 and write the scan chain report of their layout.
+
+Renewed cones
+~~~~~~~~~~~~~
+
+Sign-off's equivalence check compares the layout with a fresh synthesis of
+the changed RTL, register by register. The engines' RTL did not change, but
+the new synthesis built engine 2's count tree (``clz``, ``ctz``, ``cpop``,
+bits 0 to 5 of the S4 result) otherwise than release 1.0's, and the check
+left four of those bits undecided between the two trees. ``eco/renew.txt``
+therefore lists the six count bits of engine 2. The patch copies their cones
+from the new netlist as well, wherever a net or any net of its fan-in has no
+net of equal or complementary values in the layout, and takes the rest from
+the layout. The old tree then drives nothing and is swept, so the layout
+holds one count tree per engine, as before. Of several layout nets with
+equal values, new loads join the one with the strongest driver, since the
+released drivers keep their size.
+
+The renewal copies 618 cells, the sweep removes some 315 more than
+without it, and the check then decides every register. The attempts that did not close it (more time, and a
+synthesis steered by the choices of release 1.0) are in the runs record of
+the renewal.
 
 The first attempts and their figures are in the runs record of the ECO.
 

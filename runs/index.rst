@@ -197,3 +197,36 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r16_release_run.rst`
+   * - r17
+     - ede7e06
+     - ECO with engine 2's count bits renewed; whole sign-off of the ECO layout with --record, SIGNOFF PASS
+     - +0.441
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,157 added, 543 removed
+     - cells 360,496
+     - `r17_count_bit_renewal.rst`
+   * - r18
+     - 4d46957
+     - clean checkout to both layouts and views, whole sign-off of each, own checks; both SIGNOFF PASS, own checks 21 of 23
+     - +0.441
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,157 added, 543 removed
+     - cells 360,496
+     - `r18_clean_make_signoff.rst`
+   * - r19
+     - 4d46957
+     - release run of 1.1 on the r18 build, SIGNOFF PASS
+     - +0.441
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 
+     - 
+     - `r19_release_run.rst`

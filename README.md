@@ -17,16 +17,20 @@ L-shaped outline whose northeast notch holds the lookup block.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
-| 1.1 | d9252ff | Microcode reload without a core reset, as an ECO on the routed layout of 1.0 | not signed off: SIGNOFF OPEN with one 'tool:' row, one own check missed (below) |
+| 1.1 | 4d46957 | Microcode reload without a core reset, as an ECO on the routed layout of 1.0 | SIGNOFF PASS (runs r18, r19) |
 | 1.0 | 283b9d0 | The block as first handed over | SIGNOFF PASS (runs r11, r12) |
 
-At d9252ff, `make signoff` from a clean checkout with an empty build folder
-(run r15) gave SIGNOFF PASS for the 1.0 layout and SIGNOFF OPEN for the 1.1
-layout, whose one open item is `equiv` under a 'tool:' reason, and 19 of 21
-own checks passed. The release run of 1.1 on that build (run r16) failed on
-`equiv` alone. Later commits change only documents, run records, the CI
-script's package list and a tools log. The CI run (`.ci/run`, calling
-`make ci`) of commit bbdd5e6 passed 11 of 11 checks in 15 minutes.
+Commit d9252ff was an earlier candidate of 1.1 that was not signed off: its
+`equiv` check left four bits of engine 2 undecided (runs r15, r16). Later
+commits than 4d46957 change only documents, run records and pictures.
+
+At 4d46957, `make signoff` from a clean checkout with an empty build folder
+(run r18) gave SIGNOFF PASS for the 1.0 layout and for the 1.1 layout, with
+`[frozen]` and the record check passing, and the release run of 1.1 on that
+build (run r19) gave SIGNOFF PASS. 21 of 23 own checks passed; the two that
+failed are the views read-back on the two layouts (below). The CI run
+(`.ci/run`, calling `make ci`) of commit 4d46957 passed 11 of 11 checks in
+8 minutes.
 
 Release 1.1 changes one rule. A microcode write is accepted whenever every
 engine is disabled and its clock has stopped (`STATUS` bits 2:0 read 0),
@@ -40,17 +44,19 @@ scripts stay in `rtl/` and `flow/`, so the same make rebuilds the 1.0 layout
 (final DEF sha256 prefix 7d67856d2952ce7e, as in r11), and
 `eco/reload.patch` holds the RTL, bench and model changes, which make applies
 to a copy in `build/eco/src`. Release 1.1's layout is `build/layout/eco.def`
-and `eco.gds`, with its views in `build/eco/views`.
+(sha256 prefix f7eac0330863d772) and `eco.gds`, with its views in
+`build/eco/views`.
 
 To rebuild a release, clone the repository, check out its commit and run
-`make signoff` with an empty build folder. At 1.1 that builds both layouts,
-runs the sign-off command on each (`signoff/pec_cluster.toml` for 1.0,
-`signoff/pec_cluster_eco.toml` for 1.1) and the project's own checks on
-both. At 283b9d0 it builds and signs off 1.0 alone, as in r11.
+`make signoff` with an empty build folder, then `make release`. At 1.1 that
+builds both layouts, runs the sign-off command on each
+(`signoff/pec_cluster.toml` for 1.0, `signoff/pec_cluster_eco.toml` for 1.1)
+and the project's own checks on both. At 283b9d0 it builds and signs off 1.0
+alone, as in r11.
 
 ## Targets and results, release 1.1
 
-Every figure is from run r15 (`make signoff` from a clean checkout of the
+Every figure is from run r18 (`make signoff` from a clean checkout of the
 1.1 commit), the sign-off command's report unless the row names an own
 check, with 1.0's figure from r11 where it moved. Every SRAM path rests on
 the SRAMs' typical-only Liberty with a 10% derate, so those figures are
@@ -58,30 +64,30 @@ estimates.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Banned cells | 0 in every netlist | 0 in both syntheses and in every stage's netlist of both layouts, the two ECO rounds included | r15 |
-| Function | RV32I+Zbb engines, crossbar, memories, lookup, AHB-Lite, and the reload rule | bench 16 of 16 items (12 runs), gate-level simulation 24 of 24 | r15 |
-| Equivalence | netlist equal to the resynthesized RTL and to the RTL | `rtl` passes; `equiv` leaves 4 bits of engine 2's S4 result undecided (tool row); own proof of the ECO netlist against the changed RTL passes | r15 |
-| Frozen layout | ports, pins, pin order, outline, placement and clock tree of 1.0 | pass; 599 cells added, 228 removed (listed with their reason), 0 resized, 0 moved, 1,761 nets rerouted | r15 |
-| Throughput | one header every 24 cycles | 21.71 cycles per header | r15 |
-| Core clock, setup | 75 MHz at ss 1.60 V 100 C, 5% OCV, 0.4 ns | +0.589 ns (1.0: +1.448 ns) | r15 |
-| Fabric clock, scan shift | 50 MHz, 25 MHz | `hclk` +4.646 ns, shift +8.921 ns (own timing figures) | r15 |
-| Hold | 50 ps, fast corner | +0.090 ns | r15 |
-| Port budgets | ingress 6.0, egress 5.3, lookup 4.7, AHB 10 ns | sdc, constrained and clocks pass; port skew 0.155 ns | r15 |
-| Slew, capacitance, fanout | Liberty and SDC | 19 of 19 electrical items | r15 |
-| Outline | 4:3 L, notch 40% by 45%, at most 6,819,200 um2 | 6,819,100 um2, unchanged | r15 |
-| Routing layers | signals on met1 to met4, met5 power only | routing passes | r15 |
-| Static IR drop | 3% per rail, 5 mW per SRAM; the block's share 1% (plan) | 11.04 mV (0.61%) fed at the strap ends, own check; sign-off's `ir` with ideal met5 pins 0.044% | r15 |
-| Scan | 8 balanced chains per domain | `core` 793 to 794 flops, `fab` 12 to 13; shift simulation through all 16 chains passes | r15 |
-| DRC, LVS | no marker | pass (SRAMs as the kit's black boxes) | r15 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | r15 |
-| Notch pin order | documented for the lookup block | unchanged, own check passes | r15 |
-| Hand-off views | GDS, LEF, timing model, netlist, constraints, cell-list script | `make eco-views`; read-back passes but for 15 outputs at ss, 0.5 ps over its bound (own check, open) | r15 |
+| Banned cells | 0 in every netlist | 0 in both syntheses and in every stage's netlist of both layouts, the two ECO rounds included | r18 |
+| Function | RV32I+Zbb engines, crossbar, memories, lookup, AHB-Lite, and the reload rule | bench 16 of 16 items (12 runs), gate-level simulation 24 of 24 | r18 |
+| Equivalence | netlist equal to the resynthesized RTL and to the RTL | `equiv` and `rtl` pass; own proof of the ECO netlist against the changed RTL passes | r18 |
+| Frozen layout | ports, pins, pin order, outline, placement and clock tree of 1.0 | pass; 1,157 cells added, 543 removed (listed with their reason), 0 resized, 0 moved, 3,620 nets rerouted | r18 |
+| Throughput | one header every 24 cycles | 21.71 cycles per header | r18 |
+| Core clock, setup | 75 MHz at ss 1.60 V 100 C, 5% OCV, 0.4 ns | +0.441 ns (1.0: +1.448 ns) | r18 |
+| Fabric clock, scan shift | 50 MHz, 25 MHz | `hclk` +4.646 ns, shift +8.921 ns (own timing figures) | r18 |
+| Hold | 50 ps, fast corner | +0.090 ns | r18 |
+| Port budgets | ingress 6.0, egress 5.3, lookup 4.7, AHB 10 ns | sdc, constrained and clocks pass; port skew 0.153 ns | r18 |
+| Slew, capacitance, fanout | Liberty and SDC | 19 of 19 electrical items | r18 |
+| Outline | 4:3 L, notch 40% by 45%, at most 6,819,200 um2 | 6,819,100 um2, unchanged | r18 |
+| Routing layers | signals on met1 to met4, met5 power only | routing passes | r18 |
+| Static IR drop | 3% per rail, 5 mW per SRAM; the block's share 1% (plan) | 11.03 mV (0.61%) fed at the strap ends, own check; sign-off's `ir` with ideal met5 pins 0.044% | r18 |
+| Scan | 8 balanced chains per domain | `core` 793 to 794 flops, `fab` 12 to 13; shift simulation through all 16 chains passes | r18 |
+| DRC, LVS | no marker | pass (SRAMs as the kit's black boxes) | r18 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | r18 |
+| Notch pin order | documented for the lookup block | unchanged, own check passes | r18 |
+| Hand-off views | GDS, LEF, timing model, netlist, constraints, cell-list script | `make eco-views`; read-back passes but for 15 outputs at ss, 0.5 ps over its bound (own check, open) | r18 |
 
 | Other figure, release 1.1 | Value | Run |
 |---|---|---|
-| clock skew, `clk` at ss (1.0: 0.506 ns) | 0.546 ns | r15 |
-| power on the workload, typical (1.0: 116.43 mW) | 116.92 mW | r15 |
-| cell area, wire length | 359,283 um2, 2.652 m | r15 |
+| clock skew, `clk` at ss (1.0: 0.506 ns) | 0.518 ns | r18 |
+| power on the workload, typical (1.0: 116.43 mW) | 116.97 mW | r18 |
+| cell area, wire length | 360,496 um2, 2.621 m | r18 |
 
 ## Closed and open
 
@@ -95,6 +101,9 @@ Closed in release 1.1:
   between the 1.0 layout and the new synthesis, copied into the database,
   placed with every 1.0 cell locked and rerouted incrementally, in two
   scripted rounds (runs record r13).
+- Sign-off's `equiv` check, which had left four bits of engine 2's count
+  tree undecided, passes: the patch also copies that tree from the new
+  synthesis (`eco/renew.txt`, runs record r17), and the old one is swept.
 - The IR limit is shared out: 1% for the block with the supply at the strap
   ends, 2% for the top. An own check measures the block's share.
 - The 0.5 ns clock skew is explained in the plan: it lies within engine 0's
@@ -105,17 +114,14 @@ Closed in release 1.1:
 
 Open:
 
-- `equiv` leaves bits 1 to 4 of `g_engine[2].u_engine.data_s4` undecided
-  against the fresh synthesis, also at four times its time. It stands in
-  `signoff/pending` as a 'tool:' row, with the project's own equivalence
-  proof of the routed ECO netlist against the changed RTL in its place. An
-  attempt to give the layout the reference's structure there would have
-  added some 830 cells and overflowed routing (runs record r13).
 - The views read-back misses its 10 ps bound at ss by 0.4 to 0.5 ps at 15
-  `egr_data` outputs driven by a delay cell, on the safe side, in the views
-  of both releases (runs record r14). It stands in `signoff/pending`.
-- The worst setup slack fell from +1.448 to +0.589 ns, because the lock now
-  reaches the microcode banks' port 0 combinationally from the engines.
+  `egr_data` outputs, on the safe side, in the views of both releases. The
+  router's model writer gives every output a second clock-to-output arc, up
+  to 10.7 ps later than the first (runs record r17). It stands in
+  `signoff/pending`.
+- The worst setup slack fell from +1.448 to +0.441 ns, because the lock now
+  reaches the microcode banks' port 0 combinationally from the engines, and
+  engine 2's renewed count tree was placed among locked cells.
 - Costs carried from 1.0: 3,977 slew and load buffers and 1,097 hold
   buffers, a thin hold margin of +0.090 ns on AHB write data, typical-only
   SRAM views, no top placed with the LEF, and the two surviving mutants
@@ -153,6 +159,7 @@ outside the checkout.
 | `make gds` | Clock tree, routing, fill, final database and GDS of release 1.0 |
 | `make eco-src`, `make eco-synth` | The patched sources of release 1.1 and their synthesis |
 | `make eco-gds` | The two ECO rounds on release 1.0's routed database, GDS and picture |
+| `make eco-except` | Writes the frozen check's list of removed cells from the ECO's swept cells |
 | `make views`, `make eco-views` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of each release |
 | `make signoff` | Everything from a clean checkout to both layouts and their views, the whole sign-off run of each and the project's own checks on both |
 | `make release` | The sign-off run of release 1.1 with the release bars, on the same build |
