@@ -39,9 +39,10 @@ reset. `STATUS` bit 8 shows the lock in these terms, and `ID` reads
 0x50450113. Engines enabled again resume their threads at their own PCs
 with empty instruction registers, and parked threads stay parked.
 
-The change is an ECO on the signed-off database of 1.0. The frozen RTL and
-scripts stay in `rtl/` and `flow/`, so the same make rebuilds the 1.0 layout
-(final DEF sha256 prefix 7d67856d2952ce7e, as in r11), and
+The change is an ECO on the signed-off database of 1.0. The frozen RTL stays
+in `rtl/`, and the layout stages of `flow/` are those of 1.0 (only the ECO
+stage and its settings changed since), so the same make rebuilds the 1.0
+layout (final DEF sha256 prefix 7d67856d2952ce7e, as in r11), and
 `eco/reload.patch` holds the RTL, bench and model changes, which make applies
 to a copy in `build/eco/src`. Release 1.1's layout is `build/layout/eco.def`
 (sha256 prefix f7eac0330863d772) and `eco.gds`, with its views in
