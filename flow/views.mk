@@ -150,10 +150,25 @@ endef
 
 STA ?= sta
 
-views-readback: $(READBACK_DIR)/lef.rpt $(READBACK_DIR)/netlists.rpt $(READBACK_DIR)/gds.rpt $(READBACK_DIR)/cells.rpt \
-                $(READBACK_DIR)/slack.rpt \
-                $(READBACK_CORNERS:%=$(READBACK_DIR)/ports_%.rpt)
-	@grep -h '^\(PASS\|FAIL\)' $^
+READBACK_REPORTS = $(READBACK_DIR)/lef.rpt $(READBACK_DIR)/netlists.rpt $(READBACK_DIR)/gds.rpt $(READBACK_DIR)/cells.rpt \
+                   $(READBACK_DIR)/slack.rpt $(READBACK_CORNERS:%=$(READBACK_DIR)/ports_%.rpt)
+
+# Each report is made in a make call of its own, so that a miss at one corner
+# does not leave the others unread, and a failing report is kept for reading.
+.PRECIOUS: $(READBACK_REPORTS)
+
+views-readback:
+	@failed=0; \
+	for report in $(READBACK_REPORTS); do \
+	  rm -f $$report; \
+	  $(MAKE) --no-print-directory $$report || failed=$$((failed + 1)); \
+	done; \
+	for report in $(READBACK_REPORTS); do \
+	  if ! test -f $$report; then echo "FAIL $$report was not written"; failed=$$((failed + 1)); \
+	  elif ! verdict=$$(grep -h '^\(PASS\|FAIL\)' $$report); then echo "FAIL $$report holds no verdict"; failed=$$((failed + 1)); \
+	  else echo "$$verdict ($$(basename $$report))"; case "$$verdict" in FAIL*) failed=$$((failed + 1));; esac; fi; \
+	done; \
+	test $$failed -eq 0
 
 # LEF
 $(READBACK_DIR)/lef.rpt: FORCE
@@ -190,7 +205,7 @@ $(READBACK_DIR)/cells.rpt: FORCE
 	     && echo "cell_list.py equals scripts/cell_list.py" || echo "  cell_list.py differs from scripts/cell_list.py"; \
 	   $(PYTHON) $(VIEWS_DIR)/cells/cell_list.py --help > /dev/null \
 	     && echo "cell_list.py starts" || echo "  cell_list.py does not start"; } > $@
-	@if grep -q '^  ' $@; then cat $@; echo "FAIL cells"; exit 1; else echo "PASS cells" >> $@; cat $@; fi
+	@if grep -q '^  ' $@; then echo "FAIL cells" >> $@; cat $@; exit 1; else echo "PASS cells" >> $@; cat $@; fi
 
 # PORT DRIVERS
 # The top drives the ports. The read-back gives them the drivers that
