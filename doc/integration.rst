@@ -834,18 +834,24 @@ from ``build/signoff/full/report.json``, or from the file that
   below. The 16 scan outputs (0 in ``func``), the unread AHB inputs and
   ``scan_en`` (case analysis) have no arc and are listed with that reason,
   and the hold check of ``rst_n`` is a false path in both.
-- At ss the models of both layouts miss that bound at 15 ``egr_data``
-  outputs, whose clock-to-output is 10.4 to 10.5 ps later in the model than
-  in the netlist. The model writer gives every output a second
-  clock-to-output arc from ``clk``, 2 to 10.7 ps later than the first at ss,
-  and a timer takes the later one (runs record r17). The model is late, which
-  is the safe side for the top's setup, and the miss stands open. tt and ff
-  lie within 2.9 ps.
+- Each output has two clock-to-output groups from its clock. The one with
+  ``sdf_cond`` holds the early time and the plain one the late time, as the
+  comment at the head of the model says, so a timer takes the first for
+  hold and the second for setup. The late group is 2.3 to 10.7 ps later
+  than the early one at ss, 1.2 to 3.3 ps at tt and 0.7 to 2.1 ps at ff.
+  At ss it is largest on the egress registers, whose clock passes 12
+  buffers and a clock gate (runs record r20).
+- At ss the models of both layouts miss the bound at 15 ``egr_data``
+  outputs, whose late clock-to-output is 10.4 to 10.53 ps over the
+  netlist's. The top's setup at these ports therefore reads up to 10.5 ps
+  pessimistic at ss. The miss stands open. tt and ff lie within 2.9 ps
+  (runs record r20).
 - The netlists, the GDS and the cell list copies are checked for what the
   tables above say.
 
 A missing or unreadable view, or a figure out of bounds, ends the read-back
-with a non-zero exit and a line that names it. ``make test-views-readback``
+with a non-zero exit and a line that names it. Every report is made even
+after another has failed, and a failing report is kept. ``make test-views-readback``
 feeds it a LEF without one pin, a missing LEF, the slow SPEF at the fast
 corner, a tt model with one output 50 ps late and an ff model without the
 arcs of one input, and passes only if each of them fails.

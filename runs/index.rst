@@ -230,3 +230,14 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r19_release_run.rst`
+   * - r20
+     - 4f65636
+     - views read-back of the r18 views at every corner; early and late arcs of the timing models traced; three ways of writing the model, none within the 10 ps bound at ss
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r20_model_early_late.rst`

@@ -22,7 +22,9 @@ L-shaped outline whose northeast notch holds the lookup block.
 
 Commit d9252ff was an earlier candidate of 1.1 that was not signed off: its
 `equiv` check left four bits of engine 2 undecided (runs r15, r16). Later
-commits than 4d46957 change only documents, run records and pictures.
+commits than 4d46957 change documents, run records and pictures, and the
+make target of the views read-back (4f65636), which now reads every corner
+after a miss and keeps a failing report.
 
 At 4d46957, `make signoff` from a clean checkout with an empty build folder
 (run r18) gave SIGNOFF PASS for the 1.0 layout and for the 1.1 layout, with
@@ -82,7 +84,7 @@ estimates.
 | DRC, LVS | no marker | pass (SRAMs as the kit's black boxes) | r18 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | r18 |
 | Notch pin order | documented for the lookup block | unchanged, own check passes | r18 |
-| Hand-off views | GDS, LEF, timing model, netlist, constraints, cell-list script | `make eco-views`; read-back passes but for 15 outputs at ss, 0.5 ps over its bound (own check, open) | r18 |
+| Hand-off views | GDS, LEF, timing model, netlist, constraints, cell-list script | `make eco-views`; read-back passes for every view and at tt and ff; at ss the model's late clock-to-output of 15 outputs is up to 10.53 ps over the netlist's, against a 10 ps bound (own check, open) | r18, r20 |
 
 | Other figure, release 1.1 | Value | Run |
 |---|---|---|
@@ -115,11 +117,16 @@ Closed in release 1.1:
 
 Open:
 
-- The views read-back misses its 10 ps bound at ss by 0.4 to 0.5 ps at 15
-  `egr_data` outputs, on the safe side, in the views of both releases. The
-  router's model writer gives every output a second clock-to-output arc, up
-  to 10.7 ps later than the first (runs record r17). It stands in
-  `signoff/pending`.
+- The views read-back misses its 10 ps bound at ss at 15 `egr_data`
+  outputs, whose late clock-to-output in the model is up to 10.53 ps over
+  the netlist's, in the views of both releases. The model writer puts a late
+  arc group beside every early one and takes slower slews into it than the
+  timer, most on the long buffered clock of the egress registers. That is
+  the safe side for the top's setup, and the early groups agree with the
+  netlist within 1.4 ps. Three ways of writing the model missed the bound
+  (runs records r17 and r20), so the bound stays and the miss stands in
+  `signoff/pending`. `make signoff` therefore ends with a non-zero exit
+  after both sign-off runs.
 - The worst setup slack fell from +1.448 to +0.441 ns, because the lock now
   reaches the microcode banks' port 0 combinationally from the engines, and
   engine 2's renewed count tree was placed among locked cells.
