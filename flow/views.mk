@@ -299,6 +299,14 @@ test-views-readback:
 	$(call expect_failure,$(READBACK_TEST_DIR)/ports_tt_025C_1v80.rpt READBACK_DIR=$(READBACK_TEST_DIR) \
 	  READBACK_MODEL_tt_025C_1v80=$(READBACK_TEST_DIR)/late_output.lib,$(READBACK_TEST_DIR)/late_output.out,$(READBACK_TEST_OUTPUT) 50 ps late in the tt model,max at port $(READBACK_TEST_OUTPUT) against clk: model)
 
+# The same model in the whole read-back: ff must still be compared, and the
+# failing tt report kept
+	$(call expect_failure,views-readback READBACK_DIR=$(READBACK_TEST_DIR)/corners READBACK_MODES=func \
+	  READBACK_CORNERS="tt_025C_1v80 ff_n40C_1v95" READBACK_MODEL_tt_025C_1v80=$(READBACK_TEST_DIR)/late_output.lib,$(READBACK_TEST_DIR)/corners.out,ff read back after a miss at tt,PASS ports (ports_ff_n40C_1v95.rpt))
+	@grep -q '^FAIL ports' $(READBACK_TEST_DIR)/corners/ports_tt_025C_1v80.rpt \
+	  || { echo "FAIL miss at tt: its report was not kept"; exit 1; }
+	@echo "PASS miss at tt: its report was kept"
+
 # Setup and hold arcs of one input dropped from the fast model
 	awk '/^    pin\("$(READBACK_TEST_INPUT)"\)/ { inside = 1 } inside && /^    }$$/ { inside = 0 } \
 	     inside && /^      timing\(\) \{$$/ { skip = 1 } !skip { print } skip && /^      }$$/ { skip = 0 }' \
