@@ -60,6 +60,7 @@ Own checks, ``19 passed, 2 failed``:
        four-state check
      - views read-back (the same 15 ports at ss)
 
-The read-back's miss is the one of r14, in the views of both layouts. All
-other arcs of the 348 compared ports lie within the bounds at every corner.
-``make signoff`` therefore ends with a non-zero exit after both sign-off runs.
+The read-back's miss is the one of r14, in the views of both layouts. The
+read-back stopped at that miss, so in this run the tt and ff port arcs were
+not compared. ``make signoff`` therefore ends with a non-zero exit after
+both sign-off runs.

@@ -66,6 +66,8 @@ Own checks, ``21 passed, 2 failed``:
      - views read-back (the same 15 ports at ss)
 
 The read-back's miss is the one of r14 and r17, in the views of both
-layouts; its cause is in the record of r17. All other arcs of the 348
-compared ports lie within the bounds at every corner. ``make signoff``
-therefore ends with a non-zero exit after both sign-off runs.
+layouts; its cause is in the record of r17. The read-back stopped at that
+miss and deleted its report, so in this run the tt and ff port arcs were not
+compared. Run r20 compared them on this run's views: within 2.9 ps at both
+corners, on both layouts. ``make signoff`` therefore ends with a non-zero
+exit after both sign-off runs.
