@@ -241,3 +241,36 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r20_model_early_late.rst`
+   * - r21
+     - 2a8b653
+     - clean checkout to both layouts and views, whole sign-off of each, own checks with the read-back of every corner; both SIGNOFF PASS, own checks 21 of 23
+     - +0.441
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,157 added, 543 removed
+     - cells 360,496
+     - `r22_clean_make_signoff.rst`
+   * - r22
+     - c2e6bf2
+     - as r21, at the commit of release 1.1.1; both SIGNOFF PASS, own checks 21 of 23
+     - +0.441
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,157 added, 543 removed
+     - cells 360,496
+     - `r22_clean_make_signoff.rst`
+   * - r23
+     - c2e6bf2
+     - release run of 1.1.1 on the r22 build, SIGNOFF PASS
+     - +0.441
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 
+     - 
+     - `r23_release_run.rst`

@@ -17,14 +17,25 @@ L-shaped outline whose northeast notch holds the lookup block.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
+| 1.1.1 | c2e6bf2 | Release 1.1's layout and views, unchanged, with the views read-back that reads every corner after a miss and keeps its reports | SIGNOFF PASS (runs r22, r23) |
 | 1.1 | 4d46957 | Microcode reload without a core reset, as an ECO on the routed layout of 1.0 | SIGNOFF PASS (runs r18, r19) |
 | 1.0 | 283b9d0 | The block as first handed over | SIGNOFF PASS (runs r11, r12) |
 
 Commit d9252ff was an earlier candidate of 1.1 that was not signed off: its
-`equiv` check left four bits of engine 2 undecided (runs r15, r16). Later
-commits than 4d46957 change documents, run records and pictures, and the
-make target of the views read-back (4f65636), which now reads every corner
-after a miss and keeps a failing report.
+`equiv` check left four bits of engine 2 undecided (runs r15, r16).
+
+Release 1.1.1 hands over the same layout as 1.1 (the same DEF, GDS and
+sign-off figures). Its changes lie in the views read-back, which before
+stopped at its first failing report and deleted it, so that `make signoff`
+at 4d46957 compared no tt or ff port arcs, and in the documents: the
+timing models' early and late arcs are traced in runs record r20. At
+c2e6bf2, `make signoff` from a clean checkout with an empty build folder
+(run r22) gave SIGNOFF PASS for both layouts with `[frozen]` and the record
+check passing, and the release run (r23) gave SIGNOFF PASS. 21 of 23 own
+checks passed; the two that failed are the views read-back on the two
+layouts at ss (below). The CI run of c2e6bf2 (`.ci/run` in an empty
+environment) passed 11 of 11 checks in 7 minutes. Later commits than
+c2e6bf2 change only this README and the run records.
 
 At 4d46957, `make signoff` from a clean checkout with an empty build folder
 (run r18) gave SIGNOFF PASS for the 1.0 layout and for the 1.1 layout, with
@@ -51,8 +62,8 @@ to a copy in `build/eco/src`. Release 1.1's layout is `build/layout/eco.def`
 `build/eco/views`.
 
 To rebuild a release, clone the repository, check out its commit and run
-`make signoff` with an empty build folder, then `make release`. At 1.1 that
-builds both layouts, runs the sign-off command on each
+`make signoff` with an empty build folder, then `make release`. At 1.1 and
+1.1.1 that builds both layouts, runs the sign-off command on each
 (`signoff/pec_cluster.toml` for 1.0, `signoff/pec_cluster_eco.toml` for 1.1)
 and the project's own checks on both. At 283b9d0 it builds and signs off 1.0
 alone, as in r11.
@@ -61,7 +72,8 @@ alone, as in r11.
 
 Every figure is from run r18 (`make signoff` from a clean checkout of the
 1.1 commit), the sign-off command's report unless the row names an own
-check, with 1.0's figure from r11 where it moved. Every SRAM path rests on
+check, with 1.0's figure from r11 where it moved. Run r22, of release 1.1.1,
+gave the same figures. Every SRAM path rests on
 the SRAMs' typical-only Liberty with a 10% derate, so those figures are
 estimates.
 
