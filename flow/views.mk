@@ -62,16 +62,24 @@ $(foreach corner,$(CORNERS),$(eval $(call corner_parasitics,$(corner))))
 
 # TIMING MODELS
 # Each corner has a session of its own with only that corner's Liberty, so
-# that no view takes another corner's clock-to-output.
+# that no view takes another corner's clock-to-output. The session writes
+# the model and the timer's arrivals at the index points of its
+# clock-to-output tables into $(VIEWS_DIR)/model, and the tables are
+# rewritten with those arrivals.
 corner_settings = LIB_FILES="$(CELLS)/$(KIT)__$(1).lib $(SRAM_LIBS)" SDC_FILE=constraints/views.sdc \
-                  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef
+                  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef VIEWS_PYTHON=$(PYTHON)
 
 define corner_views
-$(VIEWS_DIR)/stamps/$(1).sum: $(VIEWS_COMMON) $(CELLS)/$(KIT)__$(1).lib $(SRAM_LIBS) $(VIEWS_DIR)/$(TOP)_$(1).spef FORCE
+$(VIEWS_DIR)/stamps/$(1).sum: $(VIEWS_COMMON) scripts/model_tables.py $(CELLS)/$(KIT)__$(1).lib $(SRAM_LIBS) \
+                              $(VIEWS_DIR)/$(TOP)_$(1).spef FORCE
 	$$(stamp)
 
 $(VIEWS_DIR)/$(TOP)_$(1).lib: $(VIEWS_DIR)/stamps/$(1).sum
+	rm -f $(VIEWS_DIR)/model/$(TOP)_$(1).lib $(VIEWS_DIR)/model/$(1)_*
 	$$(call run_views,$(1),$(call corner_settings,$(1)))
+	$(PYTHON) scripts/model_tables.py retime $(VIEWS_DIR)/model/$(TOP)_$(1).lib $(VIEWS_DIR)/model/$(1)_arrivals.tsv \
+	  --out $$@.tmp --report $(VIEWS_DIR)/model/$(1)_retime.rpt
+	mv $$@.tmp $$@
 endef
 
 $(foreach corner,$(CORNERS),$(eval $(call corner_views,$(corner))))

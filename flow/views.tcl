@@ -67,6 +67,83 @@ if {$session eq "abstract"} {
     write_without_drivers $views_dir/${top}_$::env(VIEWS_MODE)_$::env(VIEWS_CORNER).sdc
   } else {
     # TIMING MODEL
-    write_timing_model -library_name ${top}_$session -cell_name $top $views_dir/${top}_$session.lib
+    # The writer's late clock-to-output tables came out up to 11 ps later
+    # than the timer's own arrivals at the slow corner. Every
+    # clock-to-output table is therefore timed again here, at the points
+    # that scripts/model_tables.py lists, and that script writes these
+    # arrivals into the model.
+    set model_dir $views_dir/model
+    file mkdir $model_dir
+    set written $model_dir/${top}_$session.lib
+    write_timing_model -library_name ${top}_$session -cell_name $top $written
+    set points $model_dir/${session}_points.tsv
+    exec $::env(VIEWS_PYTHON) scripts/model_tables.py points $written --out $points
+
+    # INDEX POINTS
+    set transitions {}
+    set loads {}
+    set port_clock {}
+    set file [open $points]
+    foreach line [split [string trim [read $file]] "\n"] {
+      set fields [split $line "\t"]
+      if {[lindex $fields 0] eq "clock"} {
+        dict set transitions [lindex $fields 1] [lrange $fields 2 end]
+      } else {
+        dict set port_clock [lindex $fields 1] [lindex $fields 2]
+        dict set loads [lindex $fields 1] [lrange $fields 3 end]
+      }
+    }
+    close $file
+
+    # The model's arcs carry no global derate, since the top applies its own
+    set_timing_derate -early 1.0 -cell_delay
+    set_timing_derate -late 1.0 -cell_delay
+    set_timing_derate -early 1.0 -net_delay
+    set_timing_derate -late 1.0 -net_delay
+
+    # ARRIVALS
+    # Each output is timed from the rising edge of its own clock only
+    set port_names {}
+    dict for {port clock} $port_clock {
+      dict lappend port_names $clock $port
+    }
+    set transition_steps [tcl::mathfunc::max {*}[lmap values [dict values $transitions] { llength $values }]]
+    set load_steps [tcl::mathfunc::max {*}[lmap values [dict values $loads] { llength $values }]]
+    set file [open $model_dir/${session}_arrivals.tsv w]
+    for {set step 0} {$step < $transition_steps} {incr step} {
+      set transition {}
+      dict for {clock values} $transitions {
+        dict set transition $clock [lindex $values [expr {min($step, [llength $values] - 1)}]]
+        set_input_transition [dict get $transition $clock] [get_ports $clock]
+      }
+      for {set load_step 0} {$load_step < $load_steps} {incr load_step} {
+        set load {}
+        dict for {port values} $loads {
+          dict set load $port [lindex $values [expr {min($load_step, [llength $values] - 1)}]]
+          set_load [dict get $load $port] [get_ports $port]
+        }
+        set arrivals {}
+        dict for {clock ports} $port_names {
+          foreach {delay edge} {max rise max fall min rise min fall} {
+            foreach end [find_timing_paths -rise_from [get_clocks $clock] -${edge}_to [get_ports $ports] \
+                           -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+              set point [lindex [get_property $end points] end]
+              dict set arrivals [get_full_name [get_property $point pin]] $delay$edge [get_property $point arrival]
+            }
+          }
+        }
+        dict for {port clock} $port_clock {
+          set row [list $port [dict get $transition $clock] [dict get $load $port]]
+          foreach kind {maxrise maxfall minrise minfall} {
+            if {![dict exists $arrivals $port $kind]} {
+              error "$port: no $kind path from $clock"
+            }
+            lappend row [dict get $arrivals $port $kind]
+          }
+          puts $file [join $row "\t"]
+        }
+      }
+    }
+    close $file
   }
 }
