@@ -761,6 +761,17 @@ functional constraints without port drivers. A session with several corners
 gives the fast model the slow clock-to-output, which hides hold misses at the
 top.
 
+Each output has two clock-to-output groups from its clock. The one with
+``sdf_cond`` holds the early time and the plain one the late time, so a timer
+takes the first for hold and the second for setup. The writer's late groups
+lay up to 10.8 ps above the timer's own arrivals at ss, so the same session
+times every output again and its clock-to-output tables are rewritten with
+the timer's arrivals, the worst in the late group and the best in the early
+one. The new tables have 7 clock transitions and up to 11 loads, more points
+than the writer kept, so that interpolation at the top stays within 2 ps of
+the netlist. The input arcs and the output transition tables are the
+writer's.
+
 The timing models carry no on-chip variation. The top must time them with
 propagated clocks and apply its own derates to them as to any cell (5% on cell
 and net delays, as ``constraints/electrical.sdc`` sets for the block). With an
@@ -834,18 +845,10 @@ from ``build/signoff/full/report.json``, or from the file that
   below. The 16 scan outputs (0 in ``func``), the unread AHB inputs and
   ``scan_en`` (case analysis) have no arc and are listed with that reason,
   and the hold check of ``rst_n`` is a false path in both.
-- Each output has two clock-to-output groups from its clock. The one with
-  ``sdf_cond`` holds the early time and the plain one the late time, as the
-  comment at the head of the model says, so a timer takes the first for
-  hold and the second for setup. The late group is 2.3 to 10.7 ps later
-  than the early one at ss, 1.2 to 3.3 ps at tt and 0.7 to 2.1 ps at ff.
-  At ss it is largest on the egress registers, whose clock passes 12
-  buffers and a clock gate (runs record r20).
-- At ss the models of both layouts miss the bound at 15 ``egr_data``
-  outputs, whose late clock-to-output is 10.4 to 10.53 ps over the
-  netlist's. The top's setup at these ports therefore reads up to 10.5 ps
-  pessimistic at ss. The miss stands open. tt and ff lie within 2.9 ps
-  (runs record r20).
+- In run r24 the output arcs of both layouts' models lay within 1.7 ps of
+  the netlist at ss, 0.6 ps at tt and 0.2 ps at ff, and every arc within
+  2.1 ps. Before the tables were re-timed, 15 ``egr_data`` outputs were up
+  to 10.53 ps late at ss (runs records r20 and r24).
 - The netlists, the GDS and the cell list copies are checked for what the
   tables above say.
 

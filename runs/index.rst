@@ -274,3 +274,14 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r23_release_run.rst`
+   * - r24
+     - 484db1c
+     - views of both layouts with re-timed clock-to-output tables; views read-back PASS at every corner
+     - +0.441
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 
+     - 
+     - `r24_model_retimed.rst`
