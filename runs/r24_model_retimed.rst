@@ -90,6 +90,34 @@ check against the timer's path report stopped it on a rounding difference
 of the sixth decimal, which is why the arrivals are now taken from the
 path reports alone.
 
+Port drivers
+------------
+
+The read-back times the ports with no driver, so that the netlist and the
+model answer the same question. As a probe outside the read-back, both
+sessions of the ECO layout were also given sign-off's drivers
+(``clkbuf_8`` on the clock ports, ``buf_4`` on the other inputs):
+
+.. code-block:: text
+
+   corner         re-timed model                    writer's model (r22)
+   ss_100C_1v60   -5.73 / +5.22 ps, 18 findings     -11.25 / +4.76 ps, 15 findings
+   tt_025C_1v80   -2.70 / +2.48 ps                  -5.09 / +2.48 ps
+   ff_n40C_1v95   -1.54 / +1.49 ps                  -2.44 / +1.49 ps
+
+The 18 findings at ss are early clock-to-output arcs (``lkq_key``) 5.0 to
+5.22 ps later in the model than in the netlist, so the top's hold at ss
+would read them up to 5.2 ps optimistic. The model gives ``clk`` a lumped
+pin capacitance of 46.6 fF, which the driver sees whole, while in the
+netlist it drives the clock net's RC network. At ``lkq_key[58]`` the port
+edge is 0.150 ns in the model and 0.146 ns in the netlist, and the arc
+differs by 5.2 ps. The arrival is linear in the clock's transition between
+the table's points (a sweep from 0 to 0.75 ns in 25 ps steps), so the
+tables' interpolation is not the cause. A Liberty model cannot carry the
+net's RC network, and the difference stands as a weakness of the views at
+ss with a driven clock. Hold at the top is closed at ff, where both models
+agree with the netlist within 1.6 ps with drivers.
+
 Not checked
 -----------
 

@@ -142,6 +142,13 @@ Open:
 - The worst setup slack fell from +1.448 to +0.441 ns, because the lock now
   reaches the microcode banks' port 0 combinationally from the engines, and
   engine 2's renewed count tree was placed among locked cells.
+- With a driver on the clock ports, the timing models' arcs differ from the
+  netlist by up to 5.7 ps at ss, and 18 early clock-to-output arcs read up
+  to 5.2 ps optimistic for hold there. The model carries the clock net as a
+  lumped pin capacitance, which gives the driver a slower edge than the
+  net's RC network does. The read-back times the ports without drivers and
+  passes. At ff, where hold is closed, the difference is within 1.6 ps
+  (runs record r24).
 - Costs carried from 1.0: 3,977 slew and load buffers and 1,097 hold
   buffers, a thin hold margin of +0.090 ns on AHB write data, typical-only
   SRAM views, no top placed with the LEF, and the two surviving mutants
