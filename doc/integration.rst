@@ -139,6 +139,14 @@ by hand:
 The 375 signal pins lie on the west and south edges and on the two notch
 edges. Each pin reaches 1 um into the outline from its edge.
 
+The cluster must be placed with its origin on the met2 and met3 track grids,
+at an x that is a multiple of 0.46 um and a y that is a multiple of 0.68 um,
+as the site grid of 0.46 by 2.72 um gives. Each pin lies on one of the
+block's own tracks, and the obstructions reach the pin's sides, so a route
+that meets a pin off its track comes too close to the obstruction. In the
+read-back's top trial (runs record r25) the block at (100, 100) um left 99
+met3 spacing violations at its west pins, and at (99.82, 100.64) um none.
+
 .. list-table:: Signal pins by edge, LEF of the r09 layout
    :header-rows: 1
 
@@ -835,6 +843,11 @@ from ``build/signoff/full/report.json``, or from the file that
 - The router reads the LEF after the kit's technology, cell and SRAM LEFs.
   No message may name the view, the pins must equal the netlists' ports, every
   layer from li1 to met5 must be obstructed and the notch must hold no shape.
+- The router places the LEF at (99.82, 100.64) um in a top that is 100 um
+  larger on every side, gives the top a pin for each port and routes the
+  375 nets on met1 to met4. Every net must be routed and join one pin of
+  the block and one of the top, with no violation left. The router adds two
+  antenna diodes on the top's long nets, from the LEF's antenna figures.
 - OpenSTA times the timing netlist with each corner's SPEF, SDC and the kit's
   Liberty, with sign-off's port drivers added. The worst setup and hold slack
   of each mode and corner must lie within 5 ps of sign-off's.
@@ -856,5 +869,6 @@ A missing or unreadable view, or a figure out of bounds, ends the read-back
 with a non-zero exit and a line that names it. Every report is made even
 after another has failed, and a failing report is kept. ``make test-views-readback``
 feeds it a LEF without one pin, a missing LEF, the slow SPEF at the fast
-corner, a tt model with one output 50 ps late and an ff model without the
-arcs of one input, and passes only if each of them fails.
+corner, a tt model with one output 50 ps late, an ff model without the
+arcs of one input and a top trial with the block off the track grid, and
+passes only if each of them fails.

@@ -158,8 +158,8 @@ endef
 
 STA ?= sta
 
-READBACK_REPORTS = $(READBACK_DIR)/lef.rpt $(READBACK_DIR)/netlists.rpt $(READBACK_DIR)/gds.rpt $(READBACK_DIR)/cells.rpt \
-                   $(READBACK_DIR)/slack.rpt $(READBACK_CORNERS:%=$(READBACK_DIR)/ports_%.rpt)
+READBACK_REPORTS = $(READBACK_DIR)/lef.rpt $(READBACK_DIR)/top.rpt $(READBACK_DIR)/netlists.rpt $(READBACK_DIR)/gds.rpt \
+                   $(READBACK_DIR)/cells.rpt $(READBACK_DIR)/slack.rpt $(READBACK_CORNERS:%=$(READBACK_DIR)/ports_%.rpt)
 
 # Each report is made in a make call of its own, so that a miss at one corner
 # does not leave the others unread, and a failing report is kept for reading.
@@ -189,6 +189,26 @@ $(READBACK_DIR)/lef.rpt: FORCE
 	$(PYTHON) scripts/views_readback.py lef $(READBACK_DIR)/lef.dump --log $(READBACK_DIR)/lef.log \
 	  --netlist $(VIEWS_DIR)/$(TOP).v --pg-netlist $(VIEWS_DIR)/$(TOP).pg.v --def $(FINAL).def \
 	  --layers $(LEF_OBSTRUCTION_LAYERS) --report $@
+
+# TOP TRIAL
+# The LEF is placed in a top whose every pin is wired to the block's pin of
+# the same name, and the router must join them all without a violation.
+# The block's origin lies on the met2 and met3 track grids (0.46 and 0.68
+# um), as the integration notes ask of the chip.
+READBACK_TOP_ORIGIN ?= 99.82 100.64
+READBACK_TOP_MARGIN = 100
+
+$(READBACK_DIR)/top.rpt: $(READBACK_DIR)/context.v FORCE
+	$(call need_view,$(READBACK_LEF) $(VIEWS_DIR)/$(TOP).v)
+	@mkdir -p $(READBACK_DIR)
+	rm -f $(READBACK_DIR)/top.dump $(READBACK_DIR)/top_drc.rpt
+	KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) READBACK_LEF=$(READBACK_LEF) \
+	READBACK_NETLIST=$(READBACK_DIR)/context.v READBACK_TOP=$(TOP)_context READBACK_ORIGIN="$(READBACK_TOP_ORIGIN)" \
+	READBACK_MARGIN=$(READBACK_TOP_MARGIN) READBACK_DRC=$(READBACK_DIR)/top_drc.rpt READBACK_DUMP=$(READBACK_DIR)/top.dump \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit -log $(READBACK_DIR)/top.log $(FLOW_DIR)/readback_top.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(READBACK_DIR)/top.log; echo "views read-back: the top trial with $(READBACK_LEF) did not finish"; exit 1; }
+	$(PYTHON) scripts/views_readback.py top $(READBACK_DIR)/top.dump --drc $(READBACK_DIR)/top_drc.rpt \
+	  --netlist $(VIEWS_DIR)/$(TOP).v --top $(TOP) --report $@
 
 # NETLISTS AND GDS
 $(READBACK_DIR)/netlists.rpt: FORCE
@@ -314,6 +334,10 @@ test-views-readback:
 	@grep -q '^FAIL ports' $(READBACK_TEST_DIR)/corners/ports_tt_025C_1v80.rpt \
 	  || { echo "FAIL miss at tt: its report was not kept"; exit 1; }
 	@echo "PASS miss at tt: its report was kept"
+
+# The top trial with the block off the track grid
+	$(call expect_failure,$(READBACK_TEST_DIR)/top.rpt READBACK_DIR=$(READBACK_TEST_DIR) \
+	  READBACK_TOP_ORIGIN="100 100",$(READBACK_TEST_DIR)/top_off_grid.out,block off the track grid in the top trial,routing violations: Metal Spacing on met3)
 
 # Setup and hold arcs of one input dropped from the fast model
 	awk '/^    pin\("$(READBACK_TEST_INPUT)"\)/ { inside = 1 } inside && /^    }$$/ { inside = 0 } \

@@ -162,6 +162,62 @@ def check_lef(args):
     return lines, findings
 
 
+# TOP TRIAL
+
+def check_top(args):
+    origin = None
+    die = None
+    added = []
+    nets = {}
+    try:
+        lines_read = Path(args.dump).read_text().splitlines()
+    except OSError as error:
+        raise ReadbackError(f"cannot read {args.dump}: {error}")
+    for number, line in enumerate(lines_read, 1):
+        words = line.split()
+        if words and words[0] == "origin" and len(words) == 3:
+            origin = (float(words[1]), float(words[2]))
+        elif words and words[0] == "die" and len(words) == 3:
+            die = (float(words[1]), float(words[2]))
+        elif words and words[0] == "added" and len(words) == 3:
+            added.append(words[2])
+        elif words and words[0] == "net" and len(words) == 6:
+            nets[words[1]] = (words[2], int(words[3]), int(words[4]))
+        else:
+            raise ReadbackError(f"{args.dump}:{number}: line not read: {line}")
+    if origin is None or die is None:
+        raise ReadbackError(f"{args.dump} gives no origin or die")
+
+    # Violations as the router wrote them, one block of lines each
+    try:
+        text = Path(args.drc).read_text()
+    except OSError as error:
+        raise ReadbackError(f"cannot read {args.drc}: {error}")
+    violations = re.findall(r"violation type: (.+?)\n.*?bbox = (\([^)]*\) - \([^)]*\)) on Layer (\S+)", text, re.S)
+    if text.count("violation type:") != len(violations):
+        raise ReadbackError(f"{args.drc}: {text.count('violation type:')} violations, {len(violations)} read")
+
+    lines = [f"block at ({origin[0]}, {origin[1]}) um in a die of {die[0]:.2f} x {die[1]:.2f} um",
+             f"nets {len(nets)}, routed {sum(1 for state, _, _ in nets.values() if state == 'routed')}",
+             "cells the router added: " + (", ".join(f"{added.count(name)} {name}" for name in sorted(set(added))) or "none"),
+             f"routing violations {len(violations)}"]
+    findings = []
+    ports, _ = netlist_ports(args.netlist, args.top)
+    for port in sorted(set(ports) - set(nets)):
+        findings.append(f"port {port} has no net in the top")
+    for name, (state, block_pins, top_pins) in sorted(nets.items()):
+        if state != "routed":
+            findings.append(f"net {name} is not routed")
+        if (block_pins, top_pins) != (1, 1):
+            findings.append(f"net {name} joins {block_pins} block pins and {top_pins} top pins, not one each")
+    kinds = {}
+    for kind, box, layer in violations:
+        kinds.setdefault(f"{kind} on {layer}", []).append(box)
+    for kind, boxes in sorted(kinds.items()):
+        findings.append(f"{len(boxes)} routing violations: {kind}, first at {boxes[0]}")
+    return lines, findings
+
+
 # TIMING
 
 def read_pairs(path):
@@ -444,7 +500,13 @@ def main():
     gds.add_argument("--top", required=True)
     gds.add_argument("--def", dest="def_file", required=True)
 
-    for command in (lef, slack, ports, netlists, gds):
+    top = commands.add_parser("top")
+    top.add_argument("dump", help="nets of the top trial as the router left them")
+    top.add_argument("--drc", required=True, help="the router's violation report")
+    top.add_argument("--netlist", required=True, help="timing netlist, for its ports")
+    top.add_argument("--top", required=True)
+
+    for command in (lef, slack, ports, netlists, gds, top):
         command.add_argument("--report", required=True)
     for command in (slack, ports):
         command.add_argument("--tolerance", type=float, default=0.005, help="in ns")
@@ -453,7 +515,7 @@ def main():
     args = parser.parse_args()
 
     checks = {"lef": check_lef, "slack": check_slack, "ports": check_ports, "netlists": check_netlists,
-              "gds": check_gds}
+              "gds": check_gds, "top": check_top}
     try:
         if args.command == "wrapper":
             write_wrapper(args.netlist, args.top, args.out)
