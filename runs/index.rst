@@ -285,3 +285,14 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r24_model_retimed.rst`
+   * - r25
+     - cbbf49a
+     - the LEF of both layouts placed and routed in a top; off the track grid 99 met3 spacing violations, on it none
+     - 
+     - 
+     - 
+     - 0
+     - 0 on the grid
+     - 
+     - 
+     - `r25_top_trial.rst`

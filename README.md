@@ -136,6 +136,11 @@ Closed after release 1.1.1:
   finer grid, and the models' output arcs lie within 1.7 ps of the netlist
   at ss (runs record r24). `signoff/pending` held only this row and has
   been removed.
+- A top now places and routes the LEF in the views read-back. All 375
+  pins are reached with no violation when the block's origin lies on the
+  met2 and met3 track grids, which the integration notes now ask for; off
+  the grid, 99 met3 spacing violations were left at the west pins (runs
+  record r25).
 
 Open:
 
@@ -151,7 +156,7 @@ Open:
   (runs record r24).
 - Costs carried from 1.0: 3,977 slew and load buffers and 1,097 hold
   buffers, a thin hold margin of +0.090 ns on AHB write data, typical-only
-  SRAM views, no top placed with the LEF, and the two surviving mutants
+  SRAM views, and the two surviving mutants
   that runs record r04 argues change nothing at the ports.
 
 ## Documents
