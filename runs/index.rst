@@ -296,3 +296,25 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r25_top_trial.rst`
+   * - r26
+     - 713de38
+     - ``make signoff`` from a clean checkout with re-timed models and the top trial; both SIGNOFF PASS, own checks 23 of 23
+     - +0.441
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,157 added, 543 removed
+     - cells 360,496
+     - `r26_clean_make_signoff.rst`
+   * - r27
+     - 713de38
+     - release run of 1.1.2 on the r26 build, SIGNOFF PASS
+     - +0.441
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 
+     - 
+     - `r27_release_run.rst`

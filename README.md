@@ -17,12 +17,24 @@ L-shaped outline whose northeast notch holds the lookup block.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
+| 1.1.2 | 713de38 | Release 1.1's layout, unchanged, with timing models whose clock-to-output tables the timer re-times, and a views read-back that also routes the LEF in a top | SIGNOFF PASS, own checks 23 of 23 (runs r26, r27) |
 | 1.1.1 | c2e6bf2 | Release 1.1's layout and views, unchanged, with the views read-back that reads every corner after a miss and keeps its reports | SIGNOFF PASS (runs r22, r23) |
 | 1.1 | 4d46957 | Microcode reload without a core reset, as an ECO on the routed layout of 1.0 | SIGNOFF PASS (runs r18, r19) |
 | 1.0 | 283b9d0 | The block as first handed over | SIGNOFF PASS (runs r11, r12) |
 
 Commit d9252ff was an earlier candidate of 1.1 that was not signed off: its
 `equiv` check left four bits of engine 2 undecided (runs r15, r16).
+
+Release 1.1.2 hands over the same layout as 1.1 and 1.1.1 (the same DEF,
+GDS and sign-off figures) with new timing models, whose output arcs now lie
+within 1.7 ps of the netlist at ss (runs record r24), and a views read-back
+that also places and routes the LEF in a top (runs record r25). At 713de38,
+`make signoff` from a clean checkout with an empty build folder (run r26)
+gave SIGNOFF PASS for both layouts with `[frozen]` and the record check
+passing, every one of the 23 own checks passed and make ended with exit 0.
+The release run (r27) gave SIGNOFF PASS. The CI run of 713de38 (`.ci/run`
+in an empty environment) passed 11 of 11 checks in 8 minutes. Later commits
+than 713de38 change only this README and the run records.
 
 Release 1.1.1 hands over the same layout as 1.1 (the same DEF, GDS and
 sign-off figures). Its changes lie in the views read-back, which before
@@ -33,9 +45,10 @@ c2e6bf2, `make signoff` from a clean checkout with an empty build folder
 (run r22) gave SIGNOFF PASS for both layouts with `[frozen]` and the record
 check passing, and the release run (r23) gave SIGNOFF PASS. 21 of 23 own
 checks passed; the two that failed are the views read-back on the two
-layouts at ss (runs record r20, mended in r24). The CI run of c2e6bf2 (`.ci/run` in an empty
-environment) passed 11 of 11 checks in 7 minutes. Later commits than
-c2e6bf2 change only this README and the run records.
+layouts at ss (runs record r20, mended in r24). The CI run of c2e6bf2
+(`.ci/run` in an empty environment) passed 11 of 11 checks in 7 minutes.
+The commits after c2e6bf2 up to 71ab032 changed only the README and the run
+records.
 
 At 4d46957, `make signoff` from a clean checkout with an empty build folder
 (run r18) gave SIGNOFF PASS for the 1.0 layout and for the 1.1 layout, with
@@ -62,8 +75,8 @@ to a copy in `build/eco/src`. Release 1.1's layout is `build/layout/eco.def`
 `build/eco/views`.
 
 To rebuild a release, clone the repository, check out its commit and run
-`make signoff` with an empty build folder, then `make release`. At 1.1 and
-1.1.1 that builds both layouts, runs the sign-off command on each
+`make signoff` with an empty build folder, then `make release`. At 1.1,
+1.1.1 and 1.1.2 that builds both layouts, runs the sign-off command on each
 (`signoff/pec_cluster.toml` for 1.0, `signoff/pec_cluster_eco.toml` for 1.1)
 and the project's own checks on both. At 283b9d0 it builds and signs off 1.0
 alone, as in r11.
@@ -72,8 +85,8 @@ alone, as in r11.
 
 Every figure is from run r18 (`make signoff` from a clean checkout of the
 1.1 commit), the sign-off command's report unless the row names an own
-check, with 1.0's figure from r11 where it moved. Run r22, of release 1.1.1,
-gave the same figures. Every SRAM path rests on
+check, with 1.0's figure from r11 where it moved. Runs r22 and r26, of
+releases 1.1.1 and 1.1.2, gave the same figures. Every SRAM path rests on
 the SRAMs' typical-only Liberty with a 10% derate, so those figures are
 estimates.
 
@@ -96,7 +109,7 @@ estimates.
 | DRC, LVS | no marker | pass (SRAMs as the kit's black boxes) | r18 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | r18 |
 | Notch pin order | documented for the lookup block | unchanged, own check passes | r18 |
-| Hand-off views | GDS, LEF, timing model, netlist, constraints, cell-list script | `make eco-views`; read-back passes for every view at every corner, output arcs of the models within 1.7 ps of the netlist at ss (own check) | r24 |
+| Hand-off views | GDS, LEF, timing model, netlist, constraints, cell-list script | `make eco-views`; read-back passes for every view at every corner, output arcs of the models within 1.7 ps of the netlist at ss, LEF routed in a top with no violation (own check) | r26 |
 
 | Other figure, release 1.1 | Value | Run |
 |---|---|---|
@@ -127,7 +140,7 @@ Closed in release 1.1:
 - The views read-back now compares every port's arcs at every corner, and
   `make signoff` writes every report that the documents cite.
 
-Closed after release 1.1.1:
+Closed in release 1.1.2:
 
 - The views read-back passes at ss. The model writer's late clock-to-output
   groups lay up to 10.8 ps above the timer's own arrivals, most on the long
