@@ -82,6 +82,7 @@ include flow/layout.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/balance.mk
 
 # TESTS AND SIGN-OFF
 test-cells:
@@ -114,23 +115,28 @@ ci:
 	test $$fail -eq 0
 
 # SIGN-OFF
-# The whole sign-off run on the released layout and on the ECO's, then the
-# project's own checks of what the command does not measure, on both.
+# The whole sign-off run on the released layout of 1.0, on the functional
+# ECO of 1.1 and on the clock balance of 1.2, then the project's own checks
+# of what the command does not measure, on all three.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS = check-floorplan scan-shift pin-order clock-report clock-spread ir-edges timing-figures views-readback \
              test-views-readback test-own-checks test-ir-edges xcheck eco-except-check test-eco-except
 ECO_CHECK_SETTINGS = CHECKS_STAGE=eco CHECKS_DIR=build/eco/checks CHECKS_SIGNOFF=build/signoff/eco \
                      SCAN_CHAIN_REPORT=build/layout/reports/eco_scan_chains.rpt
 ECO_OWN_CHECKS = scan-shift pin-order clock-report clock-spread ir-edges timing-figures eco-views-readback eco-equiv eco-xcheck
+CLOCK_CHECK_SETTINGS = CHECKS_STAGE=eco_clock CHECKS_DIR=build/clock/checks CHECKS_SIGNOFF=build/signoff/clock \
+                       SCAN_CHAIN_REPORT=build/layout/reports/eco_clock_scan_chains.rpt
+CLOCK_OWN_CHECKS = scan-shift pin-order clock-report clock-spread ir-edges timing-figures clock-views-readback clock-equiv
 
-signoff: synth place finish gds views eco-gds eco-views
+signoff: synth place finish gds views eco-gds eco-views clock-gds clock-views
 	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) --out build/signoff/full
 	signoff run -j $(SIGNOFF_JOBS) $(ECO_CONFIG) --out build/signoff/eco
+	signoff run -j $(SIGNOFF_JOBS) $(CLOCK_CONFIG) --out build/signoff/clock
 	$(MAKE) --no-print-directory own-checks
 
-# The release bars on the ECO's layout, which is the release; nothing may be open.
+# The release bars on the layout of the last release; nothing may be open.
 release:
-	signoff run -j $(SIGNOFF_JOBS) $(ECO_CONFIG) --release --out build/signoff/release
+	signoff run -j $(SIGNOFF_JOBS) $(CLOCK_CONFIG) --release --out build/signoff/release
 
 own-checks:
 	@pass=0; fail=0; \
@@ -141,6 +147,10 @@ own-checks:
 	for check in $(ECO_OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS); then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); echo "own check failed on the ECO layout: $$check"; fi; \
+	done; \
+	for check in $(CLOCK_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(CLOCK_CHECK_SETTINGS); then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "own check failed on the balanced layout: $$check"; fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0

@@ -432,15 +432,48 @@ if {$::env(ECO_PATCH) ne ""} {
   global_connect
 }
 
+# CLOCK EDITS
+# ECO_CLOCK names the edits that flow/clock_balance.tcl wrote from the routed
+# layout: tree cells to resize, and buffers to put in front of early flops.
+set clock_resized {}
+if {$::env(ECO_CLOCK) ne ""} {
+  source $::env(ECO_CLOCK)
+  foreach swap $clock_swaps {
+    lassign $swap name master
+    set cell [get_cells $name]
+    if {[llength $cell] != 1} {
+      error "clock edit names $name, which the layout lacks"
+    }
+    replace_cell $cell [get_lib_cells */$master]
+    dict set clock_resized $name 1
+  }
+  set index 0
+  foreach delay $clock_delays {
+    lassign $delay master names x y
+    set pins [get_pins $names]
+    if {[llength $pins] != [llength $names]} {
+      error "clock edit $index names [llength $names] pins, of which the layout has [llength $pins]"
+    }
+    insert_buffer -buffer_cell [get_lib_cells */$master] -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_$index -net_name eco_clock_net_$index
+    incr index
+  }
+  set report [open $summary a]
+  puts $report "clock: [llength $clock_swaps] tree cells resized, $index delay buffers added"
+  close $report
+}
+
 # RELEASED CELLS
 # Cells of the released layout keep their size and place. Only the patch's
-# cells and what the ECO adds, whose names start with eco_, may be resized.
+# cells, the resized clock cells and what the ECO adds, whose names start
+# with eco_, may be resized.
 # Repair may also move the cells that it works on, so the released cells
 # stay locked in place until the legalization below is done.
 set held {}
 set held_placed {}
 foreach inst [$block getInsts] {
-  if {![string match eco_* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+  if {![string match eco_* [$inst getName]] && [[$inst getMaster] getType] eq "CORE" &&
+      ![dict exists $clock_resized [$inst getName]]} {
     $inst setDoNotTouch 1
     lappend held $inst
     if {[$inst getPlacementStatus] eq "PLACED"} {

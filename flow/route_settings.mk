@@ -60,3 +60,14 @@ export ECO_TIE_CELL = sky130_fd_sc_hd__conb_1
 # Target density to which the patch's new cells are spread among the locked
 # released cells. The engines' ALU areas hold about 40% logic.
 export ECO_PLACE_DENSITY = 0.5
+
+# CLOCK BALANCE
+# Sizes that the balance of the released tree may give its buffers and
+# gates, and the delay buffers that it may put in front of early flops
+export BALANCE_CLOCK = clk
+export BALANCE_GATE_CELLS = sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+export BALANCE_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
+                             sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+# Wire capacitance per um of the nets that a delay buffer splits, until they
+# are routed; extraction gives about this on the clock layers with coupling.
+export BALANCE_WIRE_CAP = 0.00025
