@@ -465,15 +465,20 @@ if {$::env(ECO_CLOCK) ne ""} {
 
 # RELEASED CELLS
 # Cells of the released layout keep their size and place. Only the patch's
-# cells, the resized clock cells and what the ECO adds, whose names start
-# with eco_, may be resized.
-# Repair may also move the cells that it works on, so the released cells
-# stay locked in place until the legalization below is done.
+# cells and what the ECO adds, whose names start with eco_, may be resized.
+# A clock round holds every cell of its input but the tree cells that it
+# resized. Repair may also move the cells that it works on, so the held
+# cells stay locked in place until the legalization below is done.
 set held {}
 set held_placed {}
 foreach inst [$block getInsts] {
-  if {![string match eco_* [$inst getName]] && [[$inst getMaster] getType] eq "CORE" &&
-      ![dict exists $clock_resized [$inst getName]]} {
+  set name [$inst getName]
+  if {$::env(ECO_CLOCK) eq ""} {
+    set hold [expr {![string match eco_* $name]}]
+  } else {
+    set hold [expr {[dict exists $cells $name] && ![dict exists $clock_resized $name]}]
+  }
+  if {$hold && [[$inst getMaster] getType] eq "CORE"} {
     $inst setDoNotTouch 1
     lappend held $inst
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -544,6 +549,17 @@ foreach inst [concat $locked $held_placed] {
   $inst setPlacementStatus PLACED
 }
 check_placement
+
+# Cells of the input layout that legalization moved, for the frozen check
+set file [open $report_dir/${stage}_moved.rpt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] &&
+      [lrange [dict get $cells $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+    puts $file $name
+  }
+}
+close $file
 
 # TOUCHED NETS
 # A net loses its wires when its pins changed, or when one of its cells is
@@ -664,9 +680,10 @@ close $report
 save_stage $stage
 
 # SCAN CHAINS
-# Each chain is followed from its scan input through buffers to the next
-# flop's SCD pin, and ends at the gate of its scan output. The report has the
-# stitch step's format, for the scan shift check.
+# Each chain is followed from its scan input through buffers and the
+# inverter pairs of repair to the next flop's SCD pin, and ends at the gate
+# of its scan output. The report has the stitch step's format, for the scan
+# shift check.
 proc next_in_chain {net} {
   set found {}
   set nets [list $net]
@@ -686,7 +703,7 @@ proc next_in_chain {net} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           lappend found [list flop $inst]
-        } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)|__and2_} $master]} {
+        } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)|__(inv|clkinv)_|__and2_} $master]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend later [$output getNet]

@@ -13,6 +13,20 @@ pec_cluster,setup_slack_ns,1.44806
 pec_cluster,synth_cells,20812
 pec_cluster,timed_endpoints,29668
 pec_cluster,wire_length_um,2.58471e+06
+pec_cluster-clock,bench_cycles_per_header,21.71
+pec_cluster-clock,cell_area_um2,361614
+pec_cluster-clock,core_area_um2,6.7579e+06
+pec_cluster-clock,die_area_um2,6.8191e+06
+pec_cluster-clock,excepted_endpoints,344
+pec_cluster-clock,exceptions,8
+pec_cluster-clock,hold_slack_ns,0.090093
+pec_cluster-clock,max_delays_ns,13
+pec_cluster-clock,period_ns,13.333
+pec_cluster-clock,power_mw,117.313
+pec_cluster-clock,setup_slack_ns,0.624643
+pec_cluster-clock,synth_cells,20693
+pec_cluster-clock,timed_endpoints,29663
+pec_cluster-clock,wire_length_um,2.62154e+06
 pec_cluster-eco,bench_cycles_per_header,21.71
 pec_cluster-eco,cell_area_um2,360496
 pec_cluster-eco,core_area_um2,6.7579e+06
