@@ -318,3 +318,14 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r27_release_run.rst`
+   * - r28
+     - e69067a
+     - clock balance of the 1.1 layout in a third ECO round; whole sign-off of the balanced layout with --record, SIGNOFF PASS, flop spread 0.327 ns
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 137 added, 24 resized, 15 moved
+     - cells 361,614
+     - `r28_clock_balance.rst`
