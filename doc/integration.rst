@@ -64,6 +64,72 @@ here, each from the whole sign-off run of its layout.
      - 10.83 / 10.99 mV
      - 10.85 / 11.03 mV
 
+Release 1.2
+-----------
+
+Release 1.2 balances the clock tree of release 1.1 as a third ECO round and
+changes nothing else: the RTL, the function and the registers are release
+1.1's. Its routed layout is ``build/layout/eco_clock.def`` and
+``eco_clock.gds``, and its views are written to ``build/clock/views``. The
+method and its limits are in the plan, section Release 1.2 clock balance.
+
+Sign-off's frozen check held the ports, pin shapes, pin order, outline, logic
+and the placement of every release 1.1 cell to those of release 1.1, except
+15 tree buffers and clock gates that the round resized and that moved to fit
+their new size (run r29). Every table below that describes the outline,
+pins, supplies and routing rules therefore holds for release 1.2 as well.
+The clock tree did change: 26 delay buffers were added, 24 tree cells were
+resized, and repair added 111 cells on the paths whose timing moved. The
+clock arrival figures of release 1.2 are given here, with the other figures
+that moved, each from the whole sign-off run of its layout.
+
+.. list-table:: Figures that the clock balance moved
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r18)
+     - Release 1.2 (r29)
+   * - setup slack, ``clk`` in ``func`` at ss
+     - +0.441 ns
+     - +0.625 ns
+   * - hold slack at ff
+     - +0.090 ns
+     - +0.090 ns
+   * - clock skew, ``clk`` at ss (flop spread)
+     - 0.518 ns
+     - 0.327 ns
+   * - port skew
+     - 0.153 ns
+     - 0.117 ns
+   * - clock arrival at the reference register of ``clk``, and its mean over
+       the registers, ss / tt / ff (1.1 from r29's run of the 1.1 layout)
+     - 4.159 / 2.280 / 1.513 ns
+     - 4.174 / 2.292 / 1.523 ns
+   * - power on the workload, typical
+     - 116.97 mW
+     - 117.31 mW
+   * - cell area
+     - 360,496 um2
+     - 361,614 um2
+   * - wire length
+     - 2.621 m
+     - 2.622 m
+   * - static IR drop fed at the strap ends (own check)
+     - 10.85 / 11.03 mV
+     - 10.86 / 11.05 mV
+
+The port budgets count from the reference register's arrival, which moved
+by 10 to 15 ps, so an integrator who timed release 1.1 against its clock
+latency should take the figures above for release 1.2. ``hclk`` did not change (1.092 ns at ss).
+``make clock-report`` on the release 1.2 layout, with the flow's own
+parasitics, gives the port registers of ``clk`` from 4.069 to 4.265 ns
+(mean 4.169 ns) at ss and from 1.453 to 1.560 ns (mean 1.492 ns) at ff
+(``build/clock/checks/clock/clock_report.txt``).
+
+The scan chains keep their flops and order; the chains of release 1.2 are
+listed in ``build/layout/reports/eco_clock_scan_chains.rpt``, and the scan
+shift simulation passed on its netlist (run r29).
+
 Outline
 -------
 

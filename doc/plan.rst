@@ -628,9 +628,10 @@ covered it with 0.105 ns left, above the 0.10 ns hold margin of the flow.
 Engine 0 needed no extra hold buffers for it, with 79 flop inputs behind hold
 buffers against 186 in engine 1 and 138 in engine 2. The SRAM clock pins sit
 between -0.239 and +0.243 ns of the 4.164 ns mean at ss, inside the 0.3 ns
-window. We therefore keep the frozen layout as it is. A later layout that
-needs the figure under the bound would start with the gated tree of engine 0,
-whose two halves differ by one buffer level.
+window. Release 1.1 kept the frozen tree as it was, on these slacks. Since
+the early and late sinks do exchange data, and the skew takes up to 0.321 ns
+of hold margin at ss from paths inside engine 0, release 1.2 mends the tree
+(see `Release 1.2 clock balance`_).
 
 Power
 -----
@@ -772,3 +773,212 @@ the renewal.
 
 The first attempts and their figures are in the runs record of the ECO.
 
+
+Release 1.2 clock balance
+-------------------------
+
+Release 1.2 mends the clock skew of release 1.1 as a third ECO round on its
+routed database (``build/layout/eco.def``), and changes nothing else: the RTL
+is release 1.1's, and every cell of 1.1 but the tree cells that the round
+resizes keeps its place. Release 1.1 read 0.518 ns of flop spread at ss in
+sign-off (run r18), 0.529 ns with the flow's own extraction.
+
+Method
+~~~~~~
+
+The round has two parts. ``flow/clock_balance.tcl`` plans the edits on the
+1.1 layout at ss with the flow's extraction, and the ECO stage
+(``flow/eco.tcl``) applies them.
+
+- The flops on one clock net form a group, driven by the tree's last buffer
+  or clock gate above them. Each flop's arrival is taken midway between its
+  early and late value, as sign-off counts it. The SRAM clock pins are left
+  as they are, since they keep their own 0.3 ns window.
+- The target window is the mean arrival over all flops, plus and minus half
+  the tree's 0.2 ns bound: 4.075 to 4.275 ns.
+- A group whose flops all arrive before the window gets a delay buffer in
+  front of it, of the size (``clkbuf_16`` down to ``clkbuf_1``) that brings
+  the group closest to the middle of the window without passing its end.
+  The new net's wire is estimated from the spanning tree of its pins, at
+  0.25 fF per um, until it is routed. A group for which every size passes
+  the window is left as it is.
+- Then each tree buffer and clock gate above a late group is tried at the
+  larger sizes of the restricted list (``clkbuf`` up to 16, ``sdlclkp`` up to
+  4), from the group up the chain. A size is kept when the time that all
+  flops spend outside the window, summed, falls.
+
+The ECO stage inserts the delay buffers, resizes the listed cells, and holds
+every other cell of its input in place while it legalizes. A resized cell
+that no longer fits its site moves to the nearest legal one. The stage then
+reroutes the nets whose pins or cells changed, repairs setup and hold on the
+restricted list, repairs antennas and refills, as the first two rounds do,
+and writes the cells that moved (``reports/eco_clock_moved.rpt``), from which
+``make clock-except`` writes the frozen check's list.
+
+.. list-table:: The planner's steps, own extraction at ss (``reports/clock_balance.rpt``)
+   :header-rows: 1
+
+   * - Step
+     - Earliest flop (ns)
+     - Latest flop (ns)
+     - Spread (ns)
+     - Flops outside the window
+     - Time outside, summed (ns)
+   * - release 1.1
+     - 3.866
+     - 4.395
+     - 0.529
+     - 721
+     - 30.07
+   * - 26 delay buffers (4 groups skipped)
+     - 4.077
+     - 4.395
+     - 0.318
+     - 396
+     - 16.62
+   * - 24 tree cells resized
+     - 4.037
+     - 4.338
+     - 0.301
+     - 153
+     - 3.35
+
+The delay buffers went in front of the early leaves of the free-running
+gated tree (``_00642_``), the two stages of the core reset synchronizer
+``u_core_rst``, each alone on a short leaf near the root (3.87 ns), and some
+leaves and inferred gates of the free clock. The 24 resized cells are 9 clock
+gates and 15 tree buffers, 21 of them one size up; 15 of them moved to fit.
+Repair then added 111 cells on the paths whose timing the new arrivals
+changed.
+
+Result
+~~~~~~
+
+Sign-off of the balanced layout read 0.327 ns of flop spread at ss, with
+every check passing (runs record r28). The groups are those of
+`Clock skew at sign-off`_, from ``make clock-spread`` on each layout with
+the parasitics of its sign-off run.
+
+.. list-table:: Clock arrival by sink group at ss (ns)
+   :header-rows: 1
+
+   * - Sink group
+     - Release 1.1 (r29), earliest to latest
+     - Spread
+     - Release 1.2 (r28), earliest to latest
+     - Spread
+   * - reset and request synchronizers
+     - 3.884 to 4.031
+     - 0.147
+     - 4.120 to 4.216
+     - 0.096
+   * - engine 0, behind its clock gate
+     - 3.979 to 4.402
+     - 0.423
+     - 4.090 to 4.389
+     - 0.299
+   * - engine 1, behind its clock gate
+     - 4.105 to 4.262
+     - 0.157
+     - 4.141 to 4.276
+     - 0.135
+   * - engine 2, behind its clock gate
+     - 4.063 to 4.222
+     - 0.158
+     - 4.066 to 4.224
+     - 0.157
+   * - free clock
+     - 4.007 to 4.202
+     - 0.195
+     - 4.070 to 4.220
+     - 0.150
+   * - free clock, behind inferred gates
+     - 4.054 to 4.338
+     - 0.284
+     - 4.062 to 4.281
+     - 0.219
+   * - SRAM clock pins
+     - 3.918 to 4.399
+     - 0.481
+     - 3.926 to 4.360
+     - 0.434
+   * - all flops
+     - 3.884 to 4.402
+     - 0.518
+     - 4.062 to 4.389
+     - 0.327
+   * - all flops at ff
+     - 1.443 to 1.590
+     - 0.147
+     - 1.466 to 1.593
+     - 0.127
+
+The paths between the sinks that exchange data gained hold margin where the
+skew had taken it, and setup slack rose as well:
+
+.. list-table:: Worst paths between the sinks that exchange data, release 1.2 (r28)
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Slack at ss (ns)
+     - Skew at ss (ns)
+     - Slack at ff (ns)
+     - Skew at ff (ns)
+   * - engine 0 to engine 0, data
+     - setup
+     - +1.685
+     - -0.008
+     - +9.401
+     - -0.054
+   * - engine 0 to engine 0, data
+     - hold
+     - +0.521
+     - +0.145
+     - +0.108
+     - +0.058
+   * - engine 0 to engine 0, scan
+     - hold
+     - +0.532
+     - +0.207
+     - +0.104
+     - +0.049
+   * - ``u_core_rst`` to engine 0, reset
+     - recovery
+     - +8.995
+     - -0.023
+     - +11.451
+     - -0.018
+   * - ``u_core_rst`` to engine 0, reset
+     - removal
+     - +1.509
+     - +0.045
+     - +0.552
+     - -0.000
+
+The largest skew on a data or scan path inside engine 0 fell from +0.321 to
++0.207 ns at ss and from +0.093 to +0.058 ns at ff (release 1.1 in r29, the
+same figures as 1.0's above). The skew on the removal path from
+``u_core_rst`` to engine 0 fell from +0.438 to +0.045 ns at ss, since the
+synchronizers now sit inside the spread of the flops they reset. The block's worst setup slack
+rose from +0.441 to +0.625 ns, and hold at ff stays at +0.090 ns. The SRAM
+clock pins lie between -0.248 and +0.185 ns of the 4.174 ns mean at ss, inside
+their 0.3 ns window.
+
+What limits it
+~~~~~~~~~~~~~~
+
+The spread is still above the 0.2 ns bound of the tree. The latest flops are
+the eleven of engine 0's ``pc_table[1]`` behind the inferred gate
+``clockgate$_375`` and its buffer ``clkbuf_0__01018_`` (4.389 ns at ss). That
+branch is slow by the gate and buffer themselves: the planner gave the gate
+its largest size, and no larger buffer is on the list. The earliest are the
+leaves ``clknet_leaf_26`` to ``29`` of the free-running gated tree, which the
+resizing above them made earlier after their delay buffers were chosen, so
+that the planner left them just before the window (4.04 to 4.07 ns). The
+planner's figures differ from the routed result by 0.03 to 0.05 ns on engine
+0, where the delay buffers' wires, estimated before routing, came out longer.
+Two further ideas were tried during development and did not lower the
+spread (runs record r28): removing the buffer below ``clockgate$_375``, so
+that the gate drives its eleven flops itself, and a second planning round on
+the routed result of the first.

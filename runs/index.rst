@@ -329,3 +329,25 @@ and holds the figures that later runs are compared with.
      - 137 added, 24 resized, 15 moved
      - cells 361,614
      - `r28_clock_balance.rst`
+   * - r29
+     - 717994c
+     - ``make signoff`` from a clean checkout to the three layouts and their views, whole sign-off of each, own checks; all three SIGNOFF PASS, own checks 33 of 33
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 137 added, 24 resized, 15 moved
+     - cells 361,614
+     - `r29_clean_make_signoff.rst`
+   * - r30
+     - 717994c
+     - release run of 1.2 on the r29 build, SIGNOFF PASS
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 
+     - 
+     - `r30_release_run.rst`
