@@ -11,16 +11,38 @@ on the fabric clock. The block is one flat level on sky130_fd_sc_hd,
 restricted to the yield-approved cell list, with ten SRAM macros in an
 L-shaped outline whose northeast notch holds the lookup block.
 
-![Routed layout of release 1.1](doc/layout_eco.png)
+![Routed layout of release 1.2](doc/layout_clock.png)
 
 ## Releases
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
+| 1.2 | 717994c | Release 1.1's function with its clock tree balanced, as a third ECO round on its routed layout: flop spread 0.327 ns at ss, from 0.518 ns | SIGNOFF PASS, own checks 33 of 33 (runs r29, r30) |
 | 1.1.2 | 713de38 | Release 1.1's layout, unchanged, with timing models whose clock-to-output tables the timer re-times, and a views read-back that also routes the LEF in a top | SIGNOFF PASS, own checks 23 of 23 (runs r26, r27) |
 | 1.1.1 | c2e6bf2 | Release 1.1's layout and views, unchanged, with the views read-back that reads every corner after a miss and keeps its reports | SIGNOFF PASS (runs r22, r23) |
 | 1.1 | 4d46957 | Microcode reload without a core reset, as an ECO on the routed layout of 1.0 | SIGNOFF PASS (runs r18, r19) |
 | 1.0 | 283b9d0 | The block as first handed over | SIGNOFF PASS (runs r11, r12) |
+
+Release 1.2 balances the clock tree of release 1.1 and changes nothing
+else: the RTL, function and registers are those of 1.1. Release 1.1 kept a
+0.518 ns flop spread at ss on `clk` between registers that exchange data (the
+two halves of engine 0's gated tree, and the core reset synchronizer and the
+engines). A third ECO round on 1.1's routed database puts delay buffers in
+front of the early leaves and resizes the tree cells above the late ones, with
+every other cell of 1.1 held in place, then reroutes and repairs as the first
+two rounds do (plan, section Release 1.2 clock balance). Sign-off reads 0.327
+ns of spread, setup slack rose from +0.441 to +0.625 ns, and hold stays at
++0.090 ns. Its layout is `build/layout/eco_clock.def` (sha256 prefix
+d6d7cc3ee814d4f0) and `eco_clock.gds`, with its views in `build/clock/views`.
+At 717994c, `make signoff` from a clean checkout with an empty build folder
+(run r29) rebuilt all three layouts and gave SIGNOFF PASS for each, with
+`[frozen]` and the record check passing; every one of the 33 own checks
+passed and make ended with exit 0, in 125 minutes. The release run (r30)
+gave SIGNOFF PASS. The CI run of 717994c (`.ci/run` in an empty
+environment) passed 11 of 11 checks in 10 minutes. Release 1.2's sections of the plan and the
+integration notes, this README and the run records r28 to r30 were
+committed after 717994c; those commits change no file that make or the
+sign-off command reads.
 
 Commit d9252ff was an earlier candidate of 1.1 that was not signed off: its
 `equiv` check left four bits of engine 2 undecided (runs r15, r16).
@@ -33,8 +55,8 @@ that also places and routes the LEF in a top (runs record r25). At 713de38,
 gave SIGNOFF PASS for both layouts with `[frozen]` and the record check
 passing, every one of the 23 own checks passed and make ended with exit 0.
 The release run (r27) gave SIGNOFF PASS. The CI run of 713de38 (`.ci/run`
-in an empty environment) passed 11 of 11 checks in 8 minutes. Later commits
-than 713de38 change only this README and the run records.
+in an empty environment) passed 11 of 11 checks in 8 minutes. The commits
+after 713de38 up to 9c00b3d changed only this README and the run records.
 
 Release 1.1.1 hands over the same layout as 1.1 (the same DEF, GDS and
 sign-off figures). Its changes lie in the views read-back, which before
@@ -75,49 +97,58 @@ to a copy in `build/eco/src`. Release 1.1's layout is `build/layout/eco.def`
 `build/eco/views`.
 
 To rebuild a release, clone the repository, check out its commit and run
-`make signoff` with an empty build folder, then `make release`. At 1.1,
-1.1.1 and 1.1.2 that builds both layouts, runs the sign-off command on each
-(`signoff/pec_cluster.toml` for 1.0, `signoff/pec_cluster_eco.toml` for 1.1)
-and the project's own checks on both. At 283b9d0 it builds and signs off 1.0
-alone, as in r11.
+`make signoff` with an empty build folder, then `make release`. At 1.2 that
+builds all three layouts, runs the sign-off command on each
+(`signoff/pec_cluster.toml` for 1.0, `signoff/pec_cluster_eco.toml` for 1.1,
+`signoff/pec_cluster_clock.toml` for 1.2) and the project's own checks on
+all three, and `make release` judges 1.2. At 1.1, 1.1.1 and 1.1.2 it builds
+the first two layouts and `make release` judges 1.1. At 283b9d0 it builds and
+signs off 1.0 alone, as in r11.
 
-## Targets and results, release 1.1
+## Targets and results, release 1.2
 
-Every figure is from run r18 (`make signoff` from a clean checkout of the
-1.1 commit), the sign-off command's report unless the row names an own
-check, with 1.0's figure from r11 where it moved. Runs r22 and r26, of
-releases 1.1.1 and 1.1.2, gave the same figures. Every SRAM path rests on
+Every figure is from run r29 (`make signoff` from a clean checkout of the
+1.2 commit), the sign-off command's report unless the row names an own
+check, with 1.1's figure from r18 where it moved. Every SRAM path rests on
 the SRAMs' typical-only Liberty with a 10% derate, so those figures are
 estimates.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Banned cells | 0 in every netlist | 0 in both syntheses and in every stage's netlist of both layouts, the two ECO rounds included | r18 |
-| Function | RV32I+Zbb engines, crossbar, memories, lookup, AHB-Lite, and the reload rule | bench 16 of 16 items (12 runs), gate-level simulation 24 of 24 | r18 |
-| Equivalence | netlist equal to the resynthesized RTL and to the RTL | `equiv` and `rtl` pass; own proof of the ECO netlist against the changed RTL passes | r18 |
-| Frozen layout | ports, pins, pin order, outline, placement and clock tree of 1.0 | pass; 1,157 cells added, 543 removed (listed with their reason), 0 resized, 0 moved, 3,620 nets rerouted | r18 |
-| Throughput | one header every 24 cycles | 21.71 cycles per header | r18 |
-| Core clock, setup | 75 MHz at ss 1.60 V 100 C, 5% OCV, 0.4 ns | +0.441 ns (1.0: +1.448 ns) | r18 |
-| Fabric clock, scan shift | 50 MHz, 25 MHz | `hclk` +4.646 ns, shift +8.921 ns (own timing figures) | r18 |
-| Hold | 50 ps, fast corner | +0.090 ns | r18 |
-| Port budgets | ingress 6.0, egress 5.3, lookup 4.7, AHB 10 ns | sdc, constrained and clocks pass; port skew 0.153 ns | r18 |
-| Slew, capacitance, fanout | Liberty and SDC | 19 of 19 electrical items | r18 |
-| Outline | 4:3 L, notch 40% by 45%, at most 6,819,200 um2 | 6,819,100 um2, unchanged | r18 |
-| Routing layers | signals on met1 to met4, met5 power only | routing passes | r18 |
-| Static IR drop | 3% per rail, 5 mW per SRAM; the block's share 1% (plan) | 11.03 mV (0.61%) fed at the strap ends, own check; sign-off's `ir` with ideal met5 pins 0.044% | r18 |
-| Scan | 8 balanced chains per domain | `core` 793 to 794 flops, `fab` 12 to 13; shift simulation through all 16 chains passes | r18 |
-| DRC, LVS | no marker | pass (SRAMs as the kit's black boxes) | r18 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | r18 |
-| Notch pin order | documented for the lookup block | unchanged, own check passes | r18 |
-| Hand-off views | GDS, LEF, timing model, netlist, constraints, cell-list script | `make eco-views`; read-back passes for every view at every corner, output arcs of the models within 1.7 ps of the netlist at ss, LEF routed in a top with no violation (own check) | r26 |
+| Banned cells | 0 in every netlist | 0 in both syntheses and in every stage's netlist of all three layouts, the three ECO rounds included | r29 |
+| Function | RV32I+Zbb engines, crossbar, memories, lookup, AHB-Lite, and the reload rule | bench 16 of 16 items (12 runs), gate-level simulation 24 of 24 | r29 |
+| Equivalence | netlist equal to the resynthesized RTL and to the RTL | `equiv` and `rtl` pass; own proof of the balanced netlist against the changed RTL passes | r29 |
+| Frozen layout | ports, pins, pin order, outline, placement and logic of 1.1 | pass; 137 cells added, 0 removed, 24 resized, 15 moved (listed with their reason), 1,110 nets rerouted | r29 |
+| Throughput | one header every 24 cycles | 21.71 cycles per header | r29 |
+| Core clock, setup | 75 MHz at ss 1.60 V 100 C, 5% OCV, 0.4 ns | +0.625 ns (1.1: +0.441 ns, 1.0: +1.448 ns) | r29 |
+| Fabric clock, scan shift | 50 MHz, 25 MHz | `hclk` +4.646 ns, shift +8.921 ns (own timing figures) | r29 |
+| Hold | 50 ps, fast corner | +0.090 ns | r29 |
+| Port budgets | ingress 6.0, egress 5.3, lookup 4.7, AHB 10 ns | sdc, constrained and clocks pass; port skew 0.117 ns (1.1: 0.153 ns) | r29 |
+| Slew, capacitance, fanout | Liberty and SDC | 19 of 19 electrical items | r29 |
+| Outline | 4:3 L, notch 40% by 45%, at most 6,819,200 um2 | 6,819,100 um2, unchanged | r29 |
+| Routing layers | signals on met1 to met4, met5 power only | routing passes | r29 |
+| Static IR drop | 3% per rail, 5 mW per SRAM; the block's share 1% (plan) | 11.05 mV (0.61%) fed at the strap ends, own check; sign-off's `ir` with ideal met5 pins 0.044% | r29 |
+| Scan | 8 balanced chains per domain | `core` 793 to 794 flops, `fab` 12 to 13; shift simulation through all 16 chains passes | r29 |
+| DRC, LVS | no marker | pass (SRAMs as the kit's black boxes) | r29 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | r29 |
+| Notch pin order | documented for the lookup block | unchanged, own check passes | r29 |
+| Hand-off views | GDS, LEF, timing model, netlist, constraints, cell-list script | `make clock-views`; read-back passes for every view at every corner, LEF routed in a top with no violation (own check) | r29 |
 
-| Other figure, release 1.1 | Value | Run |
+| Other figure, release 1.2 | Value | Run |
 |---|---|---|
-| clock skew, `clk` at ss (1.0: 0.506 ns) | 0.518 ns | r18 |
-| power on the workload, typical (1.0: 116.43 mW) | 116.97 mW | r18 |
-| cell area, wire length | 360,496 um2, 2.621 m | r18 |
+| clock skew, `clk` at ss (1.1: 0.518 ns, 1.0: 0.506 ns; the tree's bound 0.2 ns) | 0.327 ns | r29 |
+| power on the workload, typical (1.1: 116.97 mW) | 117.31 mW | r29 |
+| cell area, wire length | 361,614 um2, 2.622 m | r29 |
 
 ## Closed and open
+
+Closed in release 1.2:
+
+- The clock skew between registers that exchange data: the flop spread on
+  `clk` at ss fell from 0.518 to 0.327 ns, the largest skew on a data or scan
+  path inside engine 0 from +0.321 to +0.207 ns, and the core reset
+  synchronizer now lies inside the spread of the flops it resets (plan,
+  section Release 1.2 clock balance, runs record r28).
 
 Closed in release 1.1:
 
@@ -157,9 +188,14 @@ Closed in release 1.1.2:
 
 Open:
 
-- The worst setup slack fell from +1.448 to +0.441 ns, because the lock now
-  reaches the microcode banks' port 0 combinationally from the engines, and
-  engine 2's renewed count tree was placed among locked cells.
+- The flop spread of 0.327 ns at ss is above the clock tree's 0.2 ns bound.
+  The latest flops are engine 0's `pc_table[1]`, behind an inferred clock
+  gate and its buffer that are slow by themselves at the largest sizes of
+  the list; the earliest are leaves of the free-running gated tree that the
+  resizing above them made earlier. The planner's estimate was 0.026 ns
+  below the routed result (plan, section Release 1.2 clock balance).
+- The worst setup slack, +0.625 ns, is below 1.0's +1.448 ns: it lies in
+  engine 2's renewed count tree, placed among locked cells by the ECO of 1.1.
 - With a driver on the clock ports, the timing models' arcs differ from the
   netlist by up to 5.7 ps at ss, and 18 early clock-to-output arcs read up
   to 5.2 ps optimistic for hold there. The model carries the clock net as a
@@ -175,12 +211,13 @@ Open:
 ## Documents
 
 - `doc/plan.rst`: the plan, with pipeline, memories, clocks and resets,
-  scan, budgets, floorplan, clock tree and repair, power and the ECO.
+  scan, budgets, floorplan, clock tree and repair, power, the ECO and the
+  clock balance.
 - `doc/interface.rst`: ports, registers, the engine I/O window, latencies,
   the microcode reload and the outcome wherever requests meet.
 - `doc/integration.rst`: outline, supplies, clocks, budgets, resets, scan,
   the notch pin order, routing rules, power, the hand-off views and what
-  release 1.1 moved.
+  releases 1.1 and 1.2 moved.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/verification.rst`: the testbench, the runs and the reference model.
 - `runs/index.rst`: the run table and a record of each run that decided
@@ -205,9 +242,11 @@ outside the checkout.
 | `make eco-src`, `make eco-synth` | The patched sources of release 1.1 and their synthesis |
 | `make eco-gds` | The two ECO rounds on release 1.0's routed database, GDS and picture |
 | `make eco-except` | Writes the frozen check's list of removed cells from the ECO's swept cells |
-| `make views`, `make eco-views` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of each release |
-| `make signoff` | Everything from a clean checkout to both layouts and their views, the whole sign-off run of each and the project's own checks on both |
-| `make release` | The sign-off run of release 1.1 with the release bars, on the same build |
+| `make clock-gds` | The clock balance round on release 1.1's routed database, GDS and picture |
+| `make clock-except` | Writes the frozen check's list of moved cells from the clock round's report |
+| `make views`, `make eco-views`, `make clock-views` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of each release |
+| `make signoff` | Everything from a clean checkout to the three layouts and their views, the whole sign-off run of each and the project's own checks on all three |
+| `make release` | The sign-off run of release 1.2 with the release bars, on the same build |
 
 RTL freeze was declared at commit 0f79e45. The only later RTL change is
 release 1.1's, which stands in `eco/reload.patch` with its reason in its
