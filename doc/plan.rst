@@ -977,8 +977,26 @@ leaves ``clknet_leaf_26`` to ``29`` of the free-running gated tree, which the
 resizing above them made earlier after their delay buffers were chosen, so
 that the planner left them just before the window (4.04 to 4.07 ns). The
 planner's figures differ from the routed result by 0.03 to 0.05 ns on engine
-0, where the delay buffers' wires, estimated before routing, came out longer.
+0, where the delay buffers' wires came out slower than planned: the planner
+gave each net that a delay buffer split a lumped wire capacitance, and the
+timer of the place-and-route tool then times such a net with that load alone,
+without wire resistance (runs record r31).
 Two further ideas were tried during development and did not lower the
 spread (runs record r28): removing the buffer below ``clockgate$_375``, so
 that the gate drives its eleven flops itself, and a second planning round on
 the routed result of the first.
+
+A fourth attempt (runs record r31, branch ``clock-tap``, not released) went
+at the cause of the latest flops: its planner let a late inferred gate take
+its clock from a net higher in its own gated tree, at other sizes of the gate
+and of the buffer below it, slowed the leaf buffers of early groups, and ran
+its passes in rounds on the timer's own wire estimates. It planned 0.176 ns,
+but the routed layout read 0.305 ns at ss against 0.336 ns for release 1.2
+on the same measure (the ECO round's own extraction), and 0.147 ns against
+0.132 ns at ff. The routed arrivals came out up to 0.12 ns later than
+planned where the planner had used weak drivers or new long wires, so the
+timer's estimates of new clock wires are optimistic. Four attempts have now
+missed the bound; it stays open with release 1.2's 0.327 ns as the best
+signed-off figure. A further attempt would need routed-wire figures before
+it chooses its edits, such as a global route of the edited nets inside the
+planner.

@@ -351,3 +351,14 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r30_release_run.rst`
+   * - r31
+     - 312e620
+     - clock balance that moves inferred gates up their tree (branch ``clock-tap``), flow's own timing and extraction; spread 0.305 ns against 1.2's 0.336 ns on the same measure; not signed off, not released
+     - +0.323
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 14 gates moved, 139 resized, 16 delay buffers
+     - 
+     - `r31_clock_taps.rst`

@@ -40,7 +40,7 @@ At 717994c, `make signoff` from a clean checkout with an empty build folder
 passed and make ended with exit 0, in 125 minutes. The release run (r30)
 gave SIGNOFF PASS. The CI run of 717994c (`.ci/run` in an empty
 environment) passed 11 of 11 checks in 10 minutes. Release 1.2's sections of the plan and the
-integration notes, this README and the run records r28 to r30 were
+integration notes, this README and the run records r28 to r31 were
 committed after 717994c; those commits change no file that make or the
 sign-off command reads.
 
@@ -193,7 +193,13 @@ Open:
   gate and its buffer that are slow by themselves at the largest sizes of
   the list; the earliest are leaves of the free-running gated tree that the
   resizing above them made earlier. The planner's estimate was 0.026 ns
-  below the routed result (plan, section Release 1.2 clock balance).
+  below the routed result (plan, section Release 1.2 clock balance). Four
+  attempts have missed the bound. The fourth, on the unreleased branch
+  `clock-tap`, moved late inferred gates up their gated tree: it planned
+  0.176 ns, but its routed layout read 0.305 ns against 1.2's 0.336 ns on
+  the same measure of the flow's own extraction, since the timer's estimates
+  of new clock wires are optimistic (runs record r31). The spread stays open
+  with 1.2's 0.327 ns as its best signed-off figure.
 - The worst setup slack, +0.625 ns, is below 1.0's +1.448 ns: it lies in
   engine 2's renewed count tree, placed among locked cells by the ECO of 1.1.
 - With a driver on the clock ports, the timing models' arcs differ from the
