@@ -81,6 +81,7 @@ synth: $(SYNTH_DIR)/banned.log
 include flow/layout.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/pg_lvs.mk
 include flow/eco.mk
 include flow/balance.mk
 
@@ -127,7 +128,7 @@ ECO_OWN_CHECKS = scan-shift pin-order clock-report clock-spread ir-edges timing-
 CLOCK_CHECK_SETTINGS = CHECKS_STAGE=eco_clock CHECKS_DIR=build/clock/checks CHECKS_SIGNOFF=build/signoff/clock \
                        SCAN_CHAIN_REPORT=build/layout/reports/eco_clock_scan_chains.rpt
 CLOCK_OWN_CHECKS = scan-shift pin-order clock-report clock-spread ir-edges timing-figures clock-views-readback clock-equiv \
-                   clock-except-check test-clock-except
+                   clock-except-check test-clock-except clock-views-pg-lvs test-clock-views-pg-lvs
 
 signoff: synth place finish gds views eco-gds eco-views clock-gds clock-views
 	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) --out build/signoff/full

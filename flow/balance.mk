@@ -4,7 +4,7 @@
 BALANCE_DIR  := build/clock
 CLOCK_CONFIG := signoff/$(TOP)_clock.toml
 
-.PHONY: clock-views clock-views-readback clock-equiv clock-except clock-except-check test-clock-except
+.PHONY: clock-views clock-views-readback clock-views-pg-lvs test-clock-views-pg-lvs clock-equiv clock-except clock-except-check test-clock-except
 
 CLOCK_VIEW_SETTINGS = FINAL=$(LAYOUT_DIR)/eco_clock VIEWS_DIR=$(BALANCE_DIR)/views READBACK_SIGNOFF=build/signoff/clock/report.json
 
@@ -13,6 +13,12 @@ clock-views:
 
 clock-views-readback:
 	$(MAKE) --no-print-directory views-readback $(CLOCK_VIEW_SETTINGS)
+
+clock-views-pg-lvs:
+	$(MAKE) --no-print-directory views-pg-lvs $(CLOCK_VIEW_SETTINGS)
+
+test-clock-views-pg-lvs:
+	$(MAKE) --no-print-directory test-views-pg-lvs $(CLOCK_VIEW_SETTINGS)
 
 # Equivalence of the balanced netlist with the changed RTL
 clock-equiv: $(ECO_SYNTH_DIR)/banned.log
