@@ -869,6 +869,16 @@ counts them. ``pec_cluster.pg.v`` holds every instance of the GDS with its
 supply pins. ``VPWR`` and ``VGND`` are ports, and the SRAMs' ``vccd1`` and
 ``vssd1`` are connected to them.
 
+``make clock-views-pg-lvs`` compares release 1.2's ``pec_cluster.pg.v`` with
+an extraction of its GDS, as the chip's LVS will: Magic extracts the GDS with
+the SRAMs as the kit's abstract views, and Netgen compares it with the
+netlist, whose standard cells are the kit's SPICE subcircuits and whose SRAMs
+are black boxes on both sides. The circuits match uniquely, with 28,453
+instances and 29,244 nets at the top (runs record r32). Netgen can merge
+distinct escaped names, so the comparison reads a copy of the netlist whose
+escaped names are plain; a chip LVS with Netgen needs the same. ``make
+signoff`` runs the comparison on the views of the last release only.
+
 Constraints
 ~~~~~~~~~~~
 

@@ -362,3 +362,14 @@ and holds the figures that later runs are compared with.
      - 14 gates moved, 139 resized, 16 delay buffers
      - 
      - `r31_clock_taps.rst`
+   * - r32
+     - 2121d7c
+     - netlist with supplies of release 1.2's views compared with Magic's extraction of their GDS by Netgen: circuits match uniquely; the test netlist with a gate input tied to ground fails
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28,453 instances, 29,244 nets at the top
+     - 
+     - `r32_pg_netlist_lvs.rst`
