@@ -373,3 +373,25 @@ and holds the figures that later runs are compared with.
      - 28,453 instances, 29,244 nets at the top
      - 
      - `r32_pg_netlist_lvs.rst`
+   * - r33
+     - 2121d7c
+     - ``make signoff`` from a clean checkout to the three layouts and their views, whole sign-off of each, own checks with the netlist-with-supplies comparison; all three SIGNOFF PASS, own checks 35 of 35
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 137 added, 24 resized, 15 moved
+     - cells 361,614
+     - `r33_clean_make_signoff.rst`
+   * - r34
+     - 2121d7c
+     - release run of 1.2.1 on the r33 build, SIGNOFF PASS
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 
+     - 
+     - `r34_release_run.rst`

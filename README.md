@@ -17,11 +17,25 @@ L-shaped outline whose northeast notch holds the lookup block.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
+| 1.2.1 | 2121d7c | Release 1.2's layout and views, unchanged, with an own check that compares the views' netlist with supplies against their GDS | SIGNOFF PASS, own checks 35 of 35 (runs r33, r34) |
 | 1.2 | 717994c | Release 1.1's function with its clock tree balanced, as a third ECO round on its routed layout: flop spread 0.327 ns at ss, from 0.518 ns | SIGNOFF PASS, own checks 33 of 33 (runs r29, r30) |
 | 1.1.2 | 713de38 | Release 1.1's layout, unchanged, with timing models whose clock-to-output tables the timer re-times, and a views read-back that also routes the LEF in a top | SIGNOFF PASS, own checks 23 of 23 (runs r26, r27) |
 | 1.1.1 | c2e6bf2 | Release 1.1's layout and views, unchanged, with the views read-back that reads every corner after a miss and keeps its reports | SIGNOFF PASS (runs r22, r23) |
 | 1.1 | 4d46957 | Microcode reload without a core reset, as an ECO on the routed layout of 1.0 | SIGNOFF PASS (runs r18, r19) |
 | 1.0 | 283b9d0 | The block as first handed over | SIGNOFF PASS (runs r11, r12) |
+
+Release 1.2.1 hands over the same layout and views as 1.2 (the same DEF,
+GDS and sign-off figures) and adds one own check to `make signoff`: the
+views' netlist with supplies, `pec_cluster.pg.v`, which the chip's LVS will
+use, is compared by Netgen with Magic's extraction of the views' GDS, the
+SRAMs as black boxes on both sides. The circuits match uniquely, and the
+check's test, a netlist with one gate input tied to ground, fails as it
+should (runs record r32). At 2121d7c, `make signoff` from a clean
+checkout with an empty build folder (run r33) rebuilt the three layouts of
+r29 and gave SIGNOFF PASS for each, with `[frozen]` and the record check
+passing; all 35 own checks passed and make ended with exit 0, in 124
+minutes. The release run (r34) gave SIGNOFF PASS. The commits after
+2121d7c change only the documents, the run records and `tools/README.rst`.
 
 Release 1.2 balances the clock tree of release 1.1 and changes nothing
 else: the RTL, function and registers are those of 1.1. Release 1.1 kept a
@@ -97,19 +111,22 @@ to a copy in `build/eco/src`. Release 1.1's layout is `build/layout/eco.def`
 `build/eco/views`.
 
 To rebuild a release, clone the repository, check out its commit and run
-`make signoff` with an empty build folder, then `make release`. At 1.2 that
-builds all three layouts, runs the sign-off command on each
+`make signoff` with an empty build folder, then `make release`. At 1.2 and
+1.2.1 that builds all three layouts, runs the sign-off command on each
 (`signoff/pec_cluster.toml` for 1.0, `signoff/pec_cluster_eco.toml` for 1.1,
 `signoff/pec_cluster_clock.toml` for 1.2) and the project's own checks on
-all three, and `make release` judges 1.2. At 1.1, 1.1.1 and 1.1.2 it builds
+all three, and `make release` judges 1.2; at 1.2.1 the own checks also
+compare the netlist with supplies of 1.2's views with their GDS. At 1.1, 1.1.1 and 1.1.2 it builds
 the first two layouts and `make release` judges 1.1. At 283b9d0 it builds and
 signs off 1.0 alone, as in r11.
 
-## Targets and results, release 1.2
+## Targets and results, releases 1.2 and 1.2.1
 
 Every figure is from run r29 (`make signoff` from a clean checkout of the
 1.2 commit), the sign-off command's report unless the row names an own
-check, with 1.1's figure from r18 where it moved. Every SRAM path rests on
+check, with 1.1's figure from r18 where it moved. Run r33, the same at the
+1.2.1 commit, rebuilt the same layouts and gave the same sign-off figures,
+with the record check holding them to `runs/signoff.csv`. Every SRAM path rests on
 the SRAMs' typical-only Liberty with a 10% derate, so those figures are
 estimates.
 
@@ -132,7 +149,7 @@ estimates.
 | DRC, LVS | no marker | pass (SRAMs as the kit's black boxes) | r29 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | r29 |
 | Notch pin order | documented for the lookup block | unchanged, own check passes | r29 |
-| Hand-off views | GDS, LEF, timing model, netlist, constraints, cell-list script | `make clock-views`; read-back passes for every view at every corner, LEF routed in a top with no violation (own check) | r29 |
+| Hand-off views | GDS, LEF, timing model, netlist, constraints, cell-list script | `make clock-views`; read-back passes for every view at every corner, LEF routed in a top with no violation (own check); at 1.2.1 the netlist with supplies matches an extraction of the GDS (own check) | r29, r33 |
 
 | Other figure, release 1.2 | Value | Run |
 |---|---|---|
@@ -141,6 +158,12 @@ estimates.
 | cell area, wire length | 361,614 um2, 2.622 m | r29 |
 
 ## Closed and open
+
+Closed in release 1.2.1:
+
+- The views' netlist with supplies had never been compared with the GDS; an
+  own check in `make signoff` now does so on the views of the last release
+  (runs record r32). The views of 1.0 and 1.1 are not compared.
 
 Closed in release 1.2:
 
@@ -234,7 +257,7 @@ Open:
 
 The project needs the sky130A PDK in `$PDK_ROOT` (sky130_fd_sc_hd and
 sky130_sram_macros), OpenROAD and OpenSTA, KLayout with its Python module,
-Verilator, Python 3, GNU make and patch, the installed sign-off command
+Verilator, Magic, Netgen, Python 3, GNU make and patch, the installed sign-off command
 `signoff`, and the synthesis, place-and-route, simulation and equivalence
 tools named in `tools/README.rst`. `build/` may be a link to a folder
 outside the checkout.
@@ -250,6 +273,7 @@ outside the checkout.
 | `make eco-except` | Writes the frozen check's list of removed cells from the ECO's swept cells |
 | `make clock-gds` | The clock balance round on release 1.1's routed database, GDS and picture |
 | `make clock-except` | Writes the frozen check's list of moved cells from the clock round's report |
+| `make clock-views-pg-lvs` | Compares the netlist with supplies of release 1.2's views against an extraction of their GDS |
 | `make views`, `make eco-views`, `make clock-views` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of each release |
 | `make signoff` | Everything from a clean checkout to the three layouts and their views, the whole sign-off run of each and the project's own checks on all three |
 | `make release` | The sign-off run of release 1.2 with the release bars, on the same build |
