@@ -35,7 +35,9 @@ checkout with an empty build folder (run r33) rebuilt the three layouts of
 r29 and gave SIGNOFF PASS for each, with `[frozen]` and the record check
 passing; all 35 own checks passed and make ended with exit 0, in 124
 minutes. The release run (r34) gave SIGNOFF PASS. The commits after
-2121d7c change only the documents, the run records and `tools/README.rst`.
+2121d7c change only the documents, the run records and `tools/README.rst`;
+the CI run of b8c062f, one of them (`.ci/run` in an empty environment),
+passed 11 of 11 checks in 12 minutes.
 
 Release 1.2 balances the clock tree of release 1.1 and changes nothing
 else: the RTL, function and registers are those of 1.1. Release 1.1 kept a
