@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the except list of [frozen] in a sign-off configuration from an
-ECO round's list of cells, the swept ones of the patch round or the moved
-ones of the clock round. Antenna diodes are left out, since the frozen check
-does not count them. With --check it only compares, and fails if the
-configuration's list differs."""
 import argparse
 import re
 import sys
@@ -17,7 +12,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("config", help="sign-off configuration with the generated block")
     parser.add_argument("swept", help="reports/<stage>_swept.rpt or <stage>_moved.rpt of an ECO round")
-    parser.add_argument("--check", action="store_true", help="compare only")
+    parser.add_argument("--check", action="store_true", help="compare only, and fail if the lists differ")
     parser.add_argument("--cells", default="swept cells", help="what the list holds, for the block's first line")
     parser.add_argument("--target", default="eco-except", help="make target that writes the list")
     args = parser.parse_args()
@@ -33,6 +28,7 @@ def main():
     if not names:
         print(f"frozen except: {args.swept} lists no cell", file=sys.stderr)
         return 1
+    # The frozen check does not count antenna diodes
     kept = [name for name in names if not re.match(r"ANTENNA_\d+$", name)]
     # DEF names keep their escapes (g_engine\[0\]...), so backslashes and
     # quotes are escaped for the TOML basic string.

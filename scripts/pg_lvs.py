@@ -1,17 +1,4 @@
 #!/usr/bin/env python3
-"""Compare the hand-off netlist with supplies against an extraction of the
-hand-off GDS.
-
-prepare  writes a copy of the netlist whose escaped names are plain unique
-         names (the comparison tool would merge names that differ only in
-         their escapes), and an empty subcircuit for each SRAM with the ports
-         of the kit's netlist, so that both sides hold the SRAMs as black
-         boxes.
-mutate   writes a copy of the netlist with one input pin of the first
-         instance of a cell tied to ground, for the check's own test.
-verdict  reads the comparison's report and fails unless the top circuits
-         match uniquely.
-"""
 import argparse
 import pathlib
 import re
@@ -28,6 +15,8 @@ def prepare(args):
             names[name] = "pg_lvs_%d" % len(names)
         return names[name] + " "
 
+    # Netgen merges names that differ only in their escapes, so escaped
+    # names become plain unique ones.
     text = re.sub(r"\\(\S+)\s", plain, text)
     pathlib.Path(args.out).write_text(text)
     stubs = []
@@ -91,21 +80,21 @@ def verdict(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="command", required=True)
-    p = sub.add_parser("prepare")
+    p = sub.add_parser("prepare", help="plain names, and SRAM black boxes with the ports of the kit's netlist")
     p.add_argument("netlist")
     p.add_argument("--out", required=True)
     p.add_argument("--stubs", required=True)
     p.add_argument("--sram-spice", nargs="+", required=True)
     p.set_defaults(run=prepare)
-    m = sub.add_parser("mutate")
+    m = sub.add_parser("mutate", help="one input pin of the first instance of a cell tied to ground")
     m.add_argument("netlist")
     m.add_argument("--out", required=True)
     m.add_argument("--cell", default="sky130_fd_sc_hd__nand2_1")
     m.add_argument("--pin", default="A")
     m.set_defaults(run=mutate)
-    v = sub.add_parser("verdict")
+    v = sub.add_parser("verdict", help="fails unless the top circuits match uniquely")
     v.add_argument("report")
     v.add_argument("--name", required=True)
     v.add_argument("--out")
