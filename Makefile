@@ -82,6 +82,7 @@ include flow/layout.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/pg_lvs.mk
+include flow/density.mk
 include flow/eco.mk
 include flow/balance.mk
 
@@ -121,14 +122,15 @@ ci:
 # of what the command does not measure, on all three.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS = check-floorplan scan-shift pin-order clock-report clock-spread ir-edges timing-figures views-readback \
-             test-views-readback test-own-checks test-ir-edges xcheck eco-except-check test-eco-except
+             test-views-readback test-own-checks test-ir-edges xcheck eco-except-check test-eco-except density test-density
 ECO_CHECK_SETTINGS = CHECKS_STAGE=eco CHECKS_DIR=build/eco/checks CHECKS_SIGNOFF=build/signoff/eco \
                      SCAN_CHAIN_REPORT=build/layout/reports/eco_scan_chains.rpt
-ECO_OWN_CHECKS = scan-shift pin-order clock-report clock-spread ir-edges timing-figures eco-views-readback eco-equiv eco-xcheck
+ECO_OWN_CHECKS = scan-shift pin-order clock-report clock-spread ir-edges timing-figures eco-views-readback eco-equiv eco-xcheck \
+                 density
 CLOCK_CHECK_SETTINGS = CHECKS_STAGE=eco_clock CHECKS_DIR=build/clock/checks CHECKS_SIGNOFF=build/signoff/clock \
                        SCAN_CHAIN_REPORT=build/layout/reports/eco_clock_scan_chains.rpt
 CLOCK_OWN_CHECKS = scan-shift pin-order clock-report clock-spread ir-edges timing-figures clock-views-readback clock-equiv \
-                   clock-except-check test-clock-except clock-views-pg-lvs test-clock-views-pg-lvs
+                   clock-except-check test-clock-except clock-views-pg-lvs test-clock-views-pg-lvs density
 
 signoff: synth place finish gds views eco-gds eco-views clock-gds clock-views
 	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) --out build/signoff/full
