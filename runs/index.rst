@@ -395,3 +395,14 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r34_release_run.rst`
+   * - r35
+     - f90227e
+     - setup repair of engine 2's count tree in the clock round (branch ``setup-repair``), three trials, timed by sign-off's slack check alone; best +0.771 ns for 70 resized and 66 moved cells; not adopted, not released
+     - +0.771
+     - 0
+     - +0.090
+     - 
+     - 
+     - 70 resized, 66 moved (trial A)
+     - 
+     - `r35_setup_repair_probe.rst`
