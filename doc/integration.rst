@@ -702,6 +702,41 @@ met5 over the whole L, and leaves only the pin shapes free.
 - Signal pins lie on met3 on the vertical edges and on met2 on the horizontal
   edges, 1 um deep. The top connects to them from outside the outline.
 
+Metal density
+-------------
+
+The block carries no metal fill. The kit's density deck for KLayout bounds
+each layer's density over the whole outline, to at most 60% on li1 to met4
+and 76% on met5, and passes on the layouts of releases 1.0, 1.1 and 1.2
+(``make density``, runs record r36). The densities of release 1.2 over the
+L outline, SRAMs included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - li1
+     - met1
+     - met2
+     - met3
+     - met4
+     - met5
+   * - Density
+     - 13.7%
+     - 20.0%
+     - 10.3%
+     - 6.2%
+     - 6.6%
+     - 11.6%
+
+The kit's Magic script ``check_density.py`` also sets minimum densities in
+700 um windows (35% on li1 to met4, 45% on met5), which the block alone
+does not reach and which were not checked here. The fill that reaches them
+over the block must be added on the chip's merged GDS, since the LEF
+obstructs every layer over the L. The block's parasitics and timing hold no
+fill, so the chip's fill adds capacitance that the block's slack must
+cover (+0.625 ns at ss).
+
 Power on the workload
 ---------------------
 
@@ -796,8 +831,8 @@ estimate:
   ``signoff/pec_cluster.limits.toml``), 50 mW of the 84.11 mW above, and with
   it the workload power and the IR drop.
 
-Sign-off's DRC and LVS took the SRAMs as the kit's black boxes, and density
-was not checked (r09).
+Sign-off's DRC and LVS took the SRAMs as the kit's black boxes (r09).
+Density is checked by an own check (see `Metal density`_).
 
 Views
 -----

@@ -397,7 +397,7 @@ and holds the figures that later runs are compared with.
      - `r34_release_run.rst`
    * - r35
      - f90227e
-     - setup repair of engine 2's count tree in the clock round (branch ``setup-repair``), three trials, timed by sign-off's slack check alone; best +0.771 ns for 70 resized and 66 moved cells; not adopted, not released
+     - setup repair of engine 2's count tree in the clock round (branch ``setup-repair``), four trials, timed by sign-off's slack check alone; best +0.771 ns for 70 resized and 66 moved cells; not adopted, not released
      - +0.771
      - 0
      - +0.090
@@ -406,3 +406,14 @@ and holds the figures that later runs are compared with.
      - 70 resized, 66 moved (trial A)
      - 
      - `r35_setup_repair_probe.rst`
+   * - r36
+     - 4503420
+     - metal density by the kit's density deck on the three layouts of the development build (own check): no marker, met1 20.0%; the test GDS with a met1 plate fails
+     - 
+     - 
+     - 
+     - 
+     - 0 (density)
+     - 
+     - 
+     - `r36_metal_density.rst`
