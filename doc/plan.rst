@@ -773,6 +773,14 @@ the renewal.
 
 The first attempts and their figures are in the runs record of the ECO.
 
+The renewed tree holds the worst setup paths of releases 1.1 and 1.2: six
+endpoints, ``data_s4[0]`` to ``data_s4[5]`` of engine 2, at +0.625 ns in
+release 1.2, against +1.304 ns for the next endpoint. Their paths run
+through 30 cells within about 170 by 150 um, so they are deep in logic, not
+long in wire. Resizing the tree's cells in the clock round gained 0.146 ns
+and moved 51 more cells of release 1.1, and was not adopted (runs record
+r35). A shorter tree would need a new synthesis and placement of the cone.
+
 
 Release 1.2 clock balance
 -------------------------

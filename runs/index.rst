@@ -417,3 +417,25 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r36_metal_density.rst`
+   * - r37
+     - 4503420
+     - ``make signoff`` from a clean checkout to the three layouts and their views, whole sign-off of each, own checks with the density check; all three SIGNOFF PASS, own checks 39 of 39
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 137 added, 24 resized, 15 moved
+     - cells 361,614
+     - `r37_clean_make_signoff.rst`
+   * - r38
+     - 4503420
+     - release run of 1.2.2 on the r37 build, SIGNOFF PASS
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 
+     - 
+     - `r38_release_run.rst`
