@@ -41,7 +41,8 @@ boundary failing on rule m1.pd.1d (runs record r36). At 4503420, ``make
 signoff`` (run r37) rebuilt the three layouts of r29 with the same DEFs and
 gave SIGNOFF PASS for each, with ``[frozen]`` and the record check passing;
 all 39 own checks passed and make ended with exit 0, in 117 minutes. The
-release run (r38) gave SIGNOFF PASS.
+release run (r38) gave SIGNOFF PASS. The CI run of 39ff38c, a documents
+commit after 4503420, passed 11 of 11 checks in 8 minutes.
 
 Closed: density had not been checked on any layout. The deck bounds the
 maximum over the whole outline; the kit's minimum densities in windows are

@@ -79,7 +79,8 @@ At 4503420, `make signoff` from a clean checkout with an empty build folder
 SIGNOFF PASS for each, with `[frozen]` and the record check passing; all 39
 own checks passed and make ended with exit 0. The release run (r38) gave
 SIGNOFF PASS. The commits after 4503420 change only the documents, the run
-records and `tools/README.rst`.
+records and `tools/README.rst`; the CI run of 39ff38c, one of them (`.ci/run`
+in an empty environment), passed 11 of 11 checks in 8 minutes.
 
 ## Closed
 
