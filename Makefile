@@ -122,11 +122,12 @@ ci:
 # of what the command does not measure, on all three.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS = check-floorplan scan-shift pin-order clock-report clock-spread ir-edges timing-figures views-readback \
-             test-views-readback test-own-checks test-ir-edges xcheck eco-except-check test-eco-except density test-density
+             test-views-readback test-own-checks test-ir-edges xcheck eco-except-check test-eco-except density test-density \
+             views-pg-lvs
 ECO_CHECK_SETTINGS = CHECKS_STAGE=eco CHECKS_DIR=build/eco/checks CHECKS_SIGNOFF=build/signoff/eco \
                      SCAN_CHAIN_REPORT=build/layout/reports/eco_scan_chains.rpt
 ECO_OWN_CHECKS = scan-shift pin-order clock-report clock-spread ir-edges timing-figures eco-views-readback eco-equiv eco-xcheck \
-                 density
+                 density eco-views-pg-lvs
 CLOCK_CHECK_SETTINGS = CHECKS_STAGE=eco_clock CHECKS_DIR=build/clock/checks CHECKS_SIGNOFF=build/signoff/clock \
                        SCAN_CHAIN_REPORT=build/layout/reports/eco_clock_scan_chains.rpt
 CLOCK_OWN_CHECKS = scan-shift pin-order clock-report clock-spread ir-edges timing-figures clock-views-readback clock-equiv \

@@ -17,7 +17,7 @@ ECO_CONFIG    := signoff/$(TOP)_eco.toml
 # Scan ports that only the layout drives, and the inputs held in the patch's comparison
 ECO_SCAN_OUTPUTS := $(foreach domain,core fab,$(foreach bit,0 1 2 3 4 5 6 7,scan_out_$(domain)[$(bit)]))
 
-.PHONY: eco-src eco-synth eco-patch eco-gds eco-views eco-views-readback eco-xcheck eco-equiv eco-except eco-except-check test-eco-except
+.PHONY: eco-src eco-synth eco-patch eco-gds eco-views eco-views-readback eco-views-pg-lvs eco-xcheck eco-equiv eco-except eco-except-check test-eco-except
 
 eco-src: $(ECO_SRC)/.patched
 eco-synth: $(ECO_SYNTH_DIR)/banned.log
@@ -77,6 +77,9 @@ eco-views:
 
 eco-views-readback:
 	$(MAKE) --no-print-directory views-readback $(ECO_VIEW_SETTINGS)
+
+eco-views-pg-lvs:
+	$(MAKE) --no-print-directory views-pg-lvs $(ECO_VIEW_SETTINGS)
 
 # Equivalence of the ECO's routed netlist with the changed RTL, with the
 # hints of its synthesis

@@ -3,7 +3,7 @@
 # Magic extracts the views' GDS with the SRAMs as the kit's abstract views,
 # and Netgen compares the extraction with the netlist, whose standard cells
 # are the kit's subcircuits and whose SRAMs are black boxes on both sides.
-# `make signoff` runs it on the views of the last release. Its test ties one
+# `make signoff` runs it on the views of every release. Its test ties one
 # gate input of a copy of the netlist to ground, and the comparison must then
 # fail.
 PG_LVS_DIR      = $(VIEWS_DIR)/pg_lvs
