@@ -6,129 +6,28 @@ route lookup block sits in the notch at its northeast corner and abuts the
 cluster on the notch's two inner edges. The chip holds two clusters, one for
 each pair of gigabit ports.
 
-The measured figures in these notes were taken from the layout that sign-off
-run r09 passed, from that run's reports and from the views of the same
-layout. Each table names its source. Coordinates are in um from the
+The layout handed over
+----------------------
+
+The layout to integrate is that of release 1.2: the routed database
+``build/layout/eco_clock.def`` and its GDS, with the views that ``make
+clock-views`` writes to ``build/clock/views`` (see `Views`_). Releases 1.2.1
+and 1.2.2 added own checks and left this layout and its views as they were.
+Its function is release 1.1's: a microcode write is accepted whenever every
+engine is stopped (``STATUS`` bits 2:0 read 0), and ``ID`` reads 0x50450113
+(interface specification, sections AHB register map and Microcode reload).
+
+Releases 1.1 and 1.2 were made as ECO rounds on the routed database of
+release 1.0. Sign-off's frozen check held the ports, pin shapes, pin order
+and outline to those of release 1.0 (runs r18 and r29), and the rounds left
+the supply grid as it was: the ``SPECIALNETS`` sections of the three routed
+DEFs are equal. The tables of the outline, pins, supplies and routing rules
+therefore give the release 1.0 layout of sign-off run r09 and hold for every
+release. The other measured figures are release 1.2's, from its sign-off run
+r29 and the own checks of the same build; runs r33, r37 and r39 rebuilt the
+same layout and gave the same figures. Each table names its source. `Earlier releases`_
+gives the figures that the ECO rounds moved. Coordinates are in um from the
 cluster's origin, in its own orientation.
-
-Release 1.1
------------
-
-Release 1.1 is an ECO on the release 1.0 layout. Its routed layout is
-``build/layout/eco.def`` and ``eco.gds``, and its views are written to
-``build/eco/views``. Only software sees the change: a microcode write is
-accepted whenever every engine is stopped (``STATUS`` bits 2:0 read 0), and
-``ID`` reads 0x50450113. A program loaded over a running image must suit the
-threads that stopped in the old one (interface specification, section
-Microcode reload).
-
-Sign-off's frozen check held the ports, pin shapes, pin order, outline,
-placement of every release 1.0 cell and the clock tree to those of release
-1.0 (runs r17 and r18), so every table below that describes the outline,
-pins, supplies, routing rules and clocks holds for both releases. The
-release 1.1 layout also holds engine 2's count tree as the new synthesis
-built it (plan, section Renewed cones). The figures that moved are given
-here, each from the whole sign-off run of its layout.
-
-.. list-table:: Figures that the ECO moved
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.0 (r11)
-     - Release 1.1 (r18)
-   * - setup slack, ``clk`` in ``func`` at ss
-     - +1.448 ns
-     - +0.441 ns
-   * - hold slack at ff
-     - +0.090 ns
-     - +0.090 ns
-   * - clock skew, ``clk`` at ss
-     - 0.506 ns
-     - 0.518 ns
-   * - port skew
-     - 0.152 ns
-     - 0.153 ns
-   * - power on the workload, typical
-     - 116.43 mW
-     - 116.97 mW
-   * - cell area
-     - 357,286 um2
-     - 360,496 um2
-   * - wire length
-     - 2.585 m
-     - 2.621 m
-   * - scan chain ``core2``
-     - 794 flops
-     - 793 flops (the lock register left it)
-   * - static IR drop fed at the strap ends (own check)
-     - 10.83 / 10.99 mV
-     - 10.85 / 11.03 mV
-
-Release 1.2
------------
-
-Release 1.2 balances the clock tree of release 1.1 as a third ECO round and
-changes nothing else: the RTL, the function and the registers are release
-1.1's. Its routed layout is ``build/layout/eco_clock.def`` and
-``eco_clock.gds``, and its views are written to ``build/clock/views``. The
-method and its limits are in the plan, section Release 1.2 clock balance.
-
-Sign-off's frozen check held the ports, pin shapes, pin order, outline, logic
-and the placement of every release 1.1 cell to those of release 1.1, except
-15 tree buffers and clock gates that the round resized and that moved to fit
-their new size (run r29). Every table below that describes the outline,
-pins, supplies and routing rules therefore holds for release 1.2 as well.
-The clock tree did change: 26 delay buffers were added, 24 tree cells were
-resized, and repair added 111 cells on the paths whose timing moved. The
-clock arrival figures of release 1.2 are given here, with the other figures
-that moved, each from the whole sign-off run of its layout.
-
-.. list-table:: Figures that the clock balance moved
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1 (r18)
-     - Release 1.2 (r29)
-   * - setup slack, ``clk`` in ``func`` at ss
-     - +0.441 ns
-     - +0.625 ns
-   * - hold slack at ff
-     - +0.090 ns
-     - +0.090 ns
-   * - clock skew, ``clk`` at ss (flop spread)
-     - 0.518 ns
-     - 0.327 ns
-   * - port skew
-     - 0.153 ns
-     - 0.117 ns
-   * - clock arrival at the reference register of ``clk``, and its mean over
-       the registers, ss / tt / ff (1.1 from r29's run of the 1.1 layout)
-     - 4.159 / 2.280 / 1.513 ns
-     - 4.174 / 2.292 / 1.523 ns
-   * - power on the workload, typical
-     - 116.97 mW
-     - 117.31 mW
-   * - cell area
-     - 360,496 um2
-     - 361,614 um2
-   * - wire length
-     - 2.621 m
-     - 2.622 m
-   * - static IR drop fed at the strap ends (own check)
-     - 10.85 / 11.03 mV
-     - 10.86 / 11.05 mV
-
-The port budgets count from the reference register's arrival, which moved
-by 10 to 15 ps, so an integrator who timed release 1.1 against its clock
-latency should take the figures above for release 1.2. ``hclk`` did not change (1.092 ns at ss).
-``make clock-report`` on the release 1.2 layout, with the flow's own
-parasitics, gives the port registers of ``clk`` from 4.069 to 4.265 ns
-(mean 4.169 ns) at ss and from 1.453 to 1.560 ns (mean 1.492 ns) at ff
-(``build/clock/checks/clock/clock_report.txt``).
-
-The scan chains keep their flops and order; the chains of release 1.2 are
-listed in ``build/layout/reports/eco_clock_scan_chains.rpt``, and the scan
-shift simulation passed on its netlist (run r29).
 
 Outline
 -------
@@ -323,32 +222,32 @@ other 2.0% (36 mV). The own check ``make ir-edges`` measures the block's part
 with the sources of the table above: the west end of every strap and the east
 end of the 90 straps below the notch.
 
-.. list-table:: Static IR drop fed at the strap ends, ``make ir-edges``
+.. list-table:: Static IR drop fed at the strap ends, ``make ir-edges`` on the release 1.2 layout (r29)
    :header-rows: 1
 
    * - Rail
-     - Release 1.0 layout
-     - Release 1.1 layout
+     - Drop
      - Share
      - Worst point
    * - ``VPWR``
-     - 10.83 mV (0.60%)
-     - 10.85 mV (0.60%)
+     - 10.86 mV (0.60%)
      - 18 mV (1.0%)
      - supply pin of header bank 1
    * - ``VGND``
-     - 10.99 mV (0.61%)
-     - 11.03 mV (0.61%)
+     - 11.05 mV (0.61%)
      - 18 mV (1.0%)
      - supply pin of microcode bank 0
 
-The worst standard cell drops 7.3 mV on ``VPWR`` and 7.1 mV on ``VGND``.
-The power is the workload's at tt_025C_1v80 from the sign-off run of each
-layout, plus 5 mW for each SRAM, 116.4 mW and 117.0 mW in all.
+The worst standard cell drops 7.3 mV on ``VPWR`` and 7.2 mV on ``VGND``.
+The power is the workload's at tt_025C_1v80 from the sign-off run of the
+layout, plus 5 mW for each SRAM, 117.3 mW in all. The layouts of releases
+1.0 and 1.1 gave 10.83 and 10.85 mV on ``VPWR`` and 10.99 and 11.03 mV on
+``VGND`` (runs r11 and r18).
 
 Sign-off's ``ir`` check assumes an ideal supply over every met5 pin shape,
 so each strap sits at its supply over its whole length. On that assumption it
-reads 0.791 mV (0.044%) on both rails of both layouts (runs r11 and r18).
+reads 0.791 mV (0.044%) on both rails of every layout (runs r11, r18 and
+r29).
 That figure leaves out the drop along the straps and is not the block's share.
 
 The top must therefore feed every strap at its end on the outline with at
@@ -384,39 +283,39 @@ edge among the AHB pins.
      - 0.60 / 0.05 ns
 
 The table below gives the clock arrival from each clock port at the
-registers, with propagated clocks. The port budgets count from the arrival at
-the reference register (see `Constraints`_), which sign-off picks near the
-mean over the clock's registers. Its figures are the ``reference`` rows of
-``build/signoff/full/timing/func/<corner>/sta.tsv``, and the mean over all
-registers is the ``clock_arrival`` figure of the run's ``report.json``. The
-port registers are those on paths from and to the data ports. Their spread
-comes from ``make clock-report`` (``build/checks/clock/clock_report.txt``),
-which times the same layout with the flow's own parasitics at the slow and
-fast corners only.
+registers of release 1.2, with propagated clocks. The port budgets count
+from the arrival at the reference register (see `Constraints`_), which
+sign-off picks near the mean over the clock's registers. Its figures are the
+``reference`` rows of ``build/signoff/clock/timing/func/<corner>/sta.tsv``,
+and the mean over all registers is the ``clock_arrival`` figure of the run's
+``report.json``. The port registers are those on paths from and to the data
+ports. Their spread comes from ``make clock-report`` on the same layout
+(``build/clock/checks/clock/clock_report.txt``), which times it with the
+flow's own parasitics at the slow and fast corners only.
 
-.. list-table:: Clock arrival at the registers (ns)
+.. list-table:: Clock arrival at the registers of release 1.2 (ns)
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Reference register, sign-off r09
-     - Mean of all registers, sign-off r09
-     - Port registers, min / mean / max, clock report on the r09 layout
+     - Reference register, sign-off r29
+     - Mean of all registers, sign-off r29
+     - Port registers, min / mean / max, clock report of r29
    * - ``clk``
      - ss_100C_1v60
-     - 4.163
-     - 4.163
-     - 3.988 / 4.159 / 4.289
+     - 4.174
+     - 4.174
+     - 4.069 / 4.169 / 4.265
    * - ``clk``
      - tt_025C_1v80
-     - 2.284
-     - 2.284
+     - 2.292
+     - 2.292
      - not read
    * - ``clk``
      - ff_n40C_1v95
-     - 1.516
-     - 1.516
-     - 1.453 / 1.487 / 1.522
+     - 1.523
+     - 1.523
+     - 1.453 / 1.492 / 1.560
    * - ``hclk``
      - ss_100C_1v60
      - 1.092
@@ -434,7 +333,10 @@ fast corners only.
      - 0.357 / 0.394 / 0.404
 
 The clock report counts 454 port registers on ``clk`` and 82 on ``hclk``, and
-leaves out ``rst_n``, ``hresetn`` and the scan ports.
+leaves out ``rst_n``, ``hresetn`` and the scan ports. The ``hclk`` figures
+equal those of release 1.0 (run r09). The
+``clk`` figures of release 1.0 were 4.163, 2.284 and 1.516 ns at the
+reference register (run r09).
 
 Port budgets
 ------------
@@ -549,8 +451,11 @@ ports. A header cut by the reset is lost, and its egress stream ends without
 from before the reset can wake a thread after it.
 
 After a core reset the microcode must be loaded again over AHB before any
-engine is enabled. Microcode can be written only between a core reset and the
-first write of ``CTRL`` that enables an engine.
+engine is enabled. Microcode can be written whenever every engine is stopped
+(``STATUS`` bits 2:0 read 0), so a reload needs no core reset (interface
+specification, section Microcode reload). Release 1.0 accepted microcode
+writes only between a core reset and the first write of ``CTRL`` that
+enables an engine.
 
 Lookup ports on the notch
 -------------------------
@@ -701,6 +606,13 @@ met5 over the whole L, and leaves only the pin shapes free.
   the lookup block. Its pins meet the cluster's at the notch edges.
 - Signal pins lie on met3 on the vertical edges and on met2 on the horizontal
   edges, 1 um deep. The top connects to them from outside the outline.
+- The block's router takes the outside of the L as an obstruction and marks
+  each of the 109 notch pins, whose shapes end on the outline, as a short
+  with it, a strip 2 nm wide. Sign-off's DRC marks none of them. The
+  finishing and ECO stages list them apart without counting them
+  (``build/layout/reports/final.rpt``, ``eco.rpt`` and ``eco_clock.rpt``).
+  A top's router that takes the block's outline the same way may mark them
+  too.
 
 Metal density
 -------------
@@ -740,41 +652,44 @@ cover (+0.625 ns at ss).
 Power on the workload
 ---------------------
 
-Sign-off run r09 measured the power of the workload test (``test=workload``)
-in the functional mode at tt_025C_1v80, with ``clk`` at 13.334 ns and
-``hclk`` at 20 ns. The activity comes from a simulation without cell delays,
-so glitch power is left out.
+Sign-off run r29 measured the power of the workload test (``test=workload``)
+on the release 1.2 layout in the functional mode at tt_025C_1v80, with
+``clk`` at 13.334 ns and ``hclk`` at 20 ns. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power on the workload, ``power`` check of run r09
+.. list-table:: Power on the workload, ``power`` check of run r29
    :header-rows: 1
 
    * - Group
      - Power (mW)
    * - clock network
-     - 9.27
+     - 9.61
    * - sequential cells
      - 7.53
    * - combinational cells
-     - 15.51
+     - 16.06
    * - SRAM macros, ten
      - 84.11
    * - total
-     - 116.43
+     - 117.31
 
 Leakage is 0.13 mW of the total. The SRAM figure holds 34.1 mW of the macros'
-Liberty power on the workload, from ``build/signoff/full/power/instances.tsv``,
-and the 5 mW per macro that sign-off adds.
+Liberty power on the workload, from ``build/signoff/clock/power/instances.tsv``,
+and the 5 mW per macro that sign-off adds. Release 1.0 drew 116.43 mW (run
+r09), with 9.27 mW in the clock network and 15.51 mW in combinational
+cells.
 
 Scan
 ----
 
 The block has full scan with eight chains in each clock domain. The flops
 are stitched by location after the first global placement, so the order of
-each chain changes with every layout. The chains of the delivered layout are
-listed in ``build/layout/reports/scan_chains.rpt``, and test patterns must be
-made from that layout's netlist.
+each chain changes with every new layout; the ECO rounds kept the chains of
+release 1.0 and took one register out of ``core2``. The chains of release
+1.2 are listed in ``build/layout/reports/eco_clock_scan_chains.rpt``, and
+test patterns must be made from that layout's netlist.
 
-.. list-table:: Scan chains, r09 layout
+.. list-table:: Scan chains, release 1.2 layout (r29)
    :header-rows: 1
 
    * - Chains
@@ -785,8 +700,9 @@ made from that layout's netlist.
    * - ``core0`` to ``core7``
      - ``clk``
      - ``scan_in_core[i]`` to ``scan_out_core[i]``
-     - 794 (``core0`` to ``core5``), 793 (``core6``, ``core7``)
-     - 6350
+     - 794 (``core0``, ``core1``, ``core3`` to ``core5``), 793 (``core2``,
+       ``core6``, ``core7``)
+     - 6349
    * - ``fab0`` to ``fab7``
      - ``hclk``
      - ``scan_in_fab[i]`` to ``scan_out_fab[i]``
@@ -804,12 +720,13 @@ tester as follows:
 - ``clk`` and ``hclk`` run at 40 ns.
 
 The reset synchronizer stages are on no chain. In the shift mode only the
-chains are timed, and sign-off run r09 found a worst setup slack of 8.923 ns
+chains are timed, and sign-off run r29 found a worst setup slack of 8.923 ns
 at ss_100C_1v60. The simulation that shifts random patterns through all 16
-chains of the netlist (``make scan-shift``) passed on the release 1.0 layout
-(run r11) and on the release 1.1 layout (run r18), where ``core2`` holds 793
-flops after the ECO took the microcode lock register out of it. The chains of
-release 1.1 are listed in ``build/layout/reports/eco_scan_chains.rpt``.
+chains of the netlist (``make scan-shift``) passed on the layouts of
+releases 1.0, 1.1 and 1.2 (runs r11, r18 and r29). In release 1.0
+``core2`` held 794 flops, before the ECO of 1.1 took the microcode lock
+register out of it; its chains are listed in
+``build/layout/reports/scan_chains.rpt``.
 
 Estimates resting on the SRAM views
 -----------------------------------
@@ -831,13 +748,15 @@ estimate:
   ``signoff/pec_cluster.limits.toml``), 50 mW of the 84.11 mW above, and with
   it the workload power and the IR drop.
 
-Sign-off's DRC and LVS took the SRAMs as the kit's black boxes (r09).
+Sign-off's DRC and LVS took the SRAMs as the kit's black boxes in every
+run.
 Density is checked by an own check (see `Metal density`_).
 
 Views
 -----
 
-``make views`` writes the hand-off views of the release 1.0 layout under
+``make clock-views`` writes the hand-off views of the release 1.2 layout
+under ``build/clock/views``. ``make views`` writes those of release 1.0 under
 ``build/views``, and ``make eco-views`` those of release 1.1 under
 ``build/eco/views``. They are built, never committed, and a new layout needs
 only the same target again.
@@ -885,8 +804,9 @@ The timing models carry no on-chip variation. The top must time them with
 propagated clocks and apply its own derates to them as to any cell (5% on cell
 and net delays, as ``constraints/electrical.sdc`` sets for the block). With an
 ideal clock the timer takes the model's clock tree delay off every arc. In the
-slow model of the r09 layout that delay on ``clk`` is 3.72 ns (minimum) to
-4.23 ns (maximum) for a sharp input edge.
+slow model of release 1.2 that delay on ``clk`` is 3.75 ns (minimum) to
+4.22 ns (maximum) for a sharp rising edge; in that of release 1.0 it was 3.72
+to 4.23 ns.
 
 The parasitics are extracted from the routed DEF by OpenROAD's extractor with
 sign-off's rules, maximum RC at ss, nominal at tt and minimum at ff
@@ -912,7 +832,10 @@ are black boxes on both sides. The circuits match uniquely, with 28,453
 instances and 29,244 nets at the top (runs record r32). Netgen can merge
 distinct escaped names, so the comparison reads a copy of the netlist whose
 escaped names are plain; a chip LVS with Netgen needs the same. ``make
-signoff`` runs the comparison on the views of the last release only.
+signoff`` runs the comparison on the views of every release: ``make
+views-pg-lvs`` on release 1.0's and ``make eco-views-pg-lvs`` on release
+1.1's, whose circuits also match uniquely, with 27,700 and 28,316 instances
+and 28,493 and 29,107 nets at the top (runs record r39).
 
 Constraints
 ~~~~~~~~~~~
@@ -983,3 +906,117 @@ feeds it a LEF without one pin, a missing LEF, the slow SPEF at the fast
 corner, a tt model with one output 50 ps late, an ff model without the
 arcs of one input and a top trial with the block off the track grid, and
 passes only if each of them fails.
+
+Earlier releases
+----------------
+
+Release 1.0 is the block as first handed over, with the layout of
+``build/layout/final.def`` and the views that ``make views`` writes to
+``build/views``. The sections below give what each ECO round changed and
+the figures that it moved, each from the whole sign-off run of its layout.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is an ECO on the release 1.0 layout. Its routed layout is
+``build/layout/eco.def`` and ``eco.gds``, and its views are written to
+``build/eco/views``. Only software sees the change: a microcode write is
+accepted whenever every engine is stopped (``STATUS`` bits 2:0 read 0), and
+``ID`` reads 0x50450113. A program loaded over a running image must suit the
+threads that stopped in the old one (interface specification, section
+Microcode reload).
+
+Sign-off's frozen check held the ports, pin shapes, pin order, outline,
+placement of every release 1.0 cell and the clock tree to those of release
+1.0 (runs r17 and r18). The release 1.1 layout also holds engine 2's count
+tree as the new synthesis built it (plan, section Renewed cones).
+
+.. list-table:: Figures that the ECO moved
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r11)
+     - Release 1.1 (r18)
+   * - setup slack, ``clk`` in ``func`` at ss
+     - +1.448 ns
+     - +0.441 ns
+   * - hold slack at ff
+     - +0.090 ns
+     - +0.090 ns
+   * - clock skew, ``clk`` at ss
+     - 0.506 ns
+     - 0.518 ns
+   * - port skew
+     - 0.152 ns
+     - 0.153 ns
+   * - power on the workload, typical
+     - 116.43 mW
+     - 116.97 mW
+   * - cell area
+     - 357,286 um2
+     - 360,496 um2
+   * - wire length
+     - 2.585 m
+     - 2.621 m
+   * - scan chain ``core2``
+     - 794 flops
+     - 793 flops (the lock register left it)
+   * - static IR drop fed at the strap ends (own check)
+     - 10.83 / 10.99 mV
+     - 10.85 / 11.03 mV
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 balances the clock tree of release 1.1 as a third ECO round and
+changes nothing else: the RTL, the function and the registers are release
+1.1's. Its routed layout is ``build/layout/eco_clock.def`` and
+``eco_clock.gds``, and its views are written to ``build/clock/views``. The
+method and its limits are in the plan, section Release 1.2 clock balance.
+
+Sign-off's frozen check held the ports, pin shapes, pin order, outline, logic
+and the placement of every release 1.1 cell to those of release 1.1, except
+15 tree buffers and clock gates that the round resized and that moved to fit
+their new size (run r29). The clock tree did change: 26 delay buffers were
+added, 24 tree cells were resized, and repair added 111 cells on the paths
+whose timing moved.
+
+.. list-table:: Figures that the clock balance moved
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r18)
+     - Release 1.2 (r29)
+   * - setup slack, ``clk`` in ``func`` at ss
+     - +0.441 ns
+     - +0.625 ns
+   * - hold slack at ff
+     - +0.090 ns
+     - +0.090 ns
+   * - clock skew, ``clk`` at ss (flop spread)
+     - 0.518 ns
+     - 0.327 ns
+   * - port skew
+     - 0.153 ns
+     - 0.117 ns
+   * - clock arrival at the reference register of ``clk``, and its mean over
+       the registers, ss / tt / ff (1.1 from r29's run of the 1.1 layout)
+     - 4.159 / 2.280 / 1.513 ns
+     - 4.174 / 2.292 / 1.523 ns
+   * - power on the workload, typical
+     - 116.97 mW
+     - 117.31 mW
+   * - cell area
+     - 360,496 um2
+     - 361,614 um2
+   * - wire length
+     - 2.621 m
+     - 2.622 m
+   * - static IR drop fed at the strap ends (own check)
+     - 10.85 / 11.03 mV
+     - 10.86 / 11.05 mV
+
+The port budgets count from the reference register's arrival, which moved
+by 10 to 15 ps on ``clk``, so an integrator who timed release 1.1 against
+its clock latency should take release 1.2's figures of `Clocks`_.
+``hclk`` did not change. The scan chains kept their flops and order.
