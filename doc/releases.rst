@@ -14,8 +14,8 @@ rebuilt the same way: clone the repository, check out the commit, run
      - Commit
      - Layouts that ``make signoff`` builds
      - Layout that ``make release`` judges
-   * - 1.2.2, 1.2.1, 1.2
-     - 4503420, 2121d7c, 717994c
+   * - 1.2.3, 1.2.2, 1.2.1, 1.2
+     - 2c7ebc8, 4503420, 2121d7c, 717994c
      - 1.0, 1.1 and 1.2
      - 1.2 (``signoff/pec_cluster_clock.toml``)
    * - 1.1.2, 1.1.1, 1.1
@@ -26,6 +26,27 @@ rebuilt the same way: clone the repository, check out the commit, run
      - 283b9d0
      - 1.0
      - 1.0 (``signoff/pec_cluster.toml``)
+
+Release 1.2.3
+-------------
+
+Release 1.2.3 hands over the same layout and views as 1.2 and runs the
+comparison of the views' netlist with supplies against their GDS on the
+views of every release, where 1.2.1 ran it on release 1.2's alone. The
+views of 1.0 and 1.1 match their GDS uniquely, with 27,700 and 28,316
+instances at the top. At 2c7ebc8, ``make signoff`` (run r39) rebuilt the
+three layouts of r29 with the same DEFs and gave SIGNOFF PASS for each,
+with ``[frozen]`` and the record check passing; all 41 own checks passed
+and make ended with exit 0, in 146 minutes. The release run (r40) gave
+SIGNOFF PASS.
+
+The integration notes now describe the layout handed over, release 1.2,
+with its own figures, and give the figures of 1.0 and 1.1 in a section of
+their own. Before, most tables held release 1.0's figures, and the resets
+section still gave release 1.0's microcode lock.
+
+Closed: the views of 1.0 and 1.1 had not been compared with their GDS by
+the netlist with supplies.
 
 Release 1.2.2
 -------------

@@ -439,3 +439,25 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r38_release_run.rst`
+   * - r39
+     - 2c7ebc8
+     - ``make signoff`` from a clean checkout to the three layouts and their views, whole sign-off of each, own checks with the netlist with supplies compared on every release's views; all three SIGNOFF PASS, own checks 41 of 41
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 137 added, 24 resized, 15 moved
+     - cells 361,614
+     - `r39_clean_make_signoff.rst`
+   * - r40
+     - 2c7ebc8
+     - release run of 1.2.3 on the r39 build, SIGNOFF PASS
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 
+     - 
+     - `r40_release_run.rst`

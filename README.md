@@ -18,9 +18,9 @@ L-shaped outline whose northeast notch holds the lookup block.
 The layout handed over is release 1.2's. Every figure is from run r29
 (`make signoff` from a clean checkout of the 1.2 commit), the sign-off
 command's report unless the row names an own check, with 1.1's figure from
-r18 where it moved. Runs r33 and r37, the same at the 1.2.1 and 1.2.2
-commits, rebuilt the same layouts and gave the same sign-off figures, with
-the record check holding them to `runs/signoff.csv`. Every SRAM path rests
+r18 where it moved. Runs r33, r37 and r39, the same at the 1.2.1, 1.2.2 and
+1.2.3 commits, rebuilt the same layouts and gave the same sign-off figures,
+with the record check holding them to `runs/signoff.csv`. Every SRAM path rests
 on the SRAMs' typical-only Liberty with a 10% derate, so those figures are
 estimates.
 
@@ -43,7 +43,7 @@ estimates.
 | DRC, LVS | no marker | pass (SRAMs as the kit's black boxes); the kit's density deck writes no marker on any layout, met1 at 20.0% (own check) | r29, r37 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | r29 |
 | Notch pin order | documented for the lookup block | unchanged, own check passes | r29 |
-| Hand-off views | GDS, LEF, timing model, netlist, constraints, cell-list script | `make clock-views`; read-back passes for every view at every corner, LEF routed in a top with no violation (own check); at 1.2.1 the netlist with supplies matches an extraction of the GDS (own check) | r29, r33 |
+| Hand-off views | GDS, LEF, timing model, netlist, constraints, cell-list script | `make clock-views`; read-back passes for every view at every corner, LEF routed in a top with no violation (own check); the netlist with supplies of every release matches an extraction of its GDS (own check) | r29, r33, r39 |
 
 | Other figure, release 1.2 | Value | Run |
 |---|---|---|
@@ -55,6 +55,7 @@ estimates.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
+| 1.2.3 | 2c7ebc8 | Release 1.2's layout and views, unchanged, with the netlist with supplies compared against the GDS on the views of every release | SIGNOFF PASS, own checks 41 of 41 (runs r39, r40) |
 | 1.2.2 | 4503420 | Release 1.2's layout and views, unchanged, with an own check of metal density by the kit's density deck | SIGNOFF PASS, own checks 39 of 39 (runs r37, r38) |
 | 1.2.1 | 2121d7c | Release 1.2's layout and views, unchanged, with an own check that compares the views' netlist with supplies against their GDS | SIGNOFF PASS, own checks 35 of 35 (runs r33, r34) |
 | 1.2 | 717994c | Release 1.1's function with its clock tree balanced, as a third ECO round on its routed layout: flop spread 0.327 ns at ss, from 0.518 ns | SIGNOFF PASS, own checks 33 of 33 (runs r29, r30) |
@@ -74,18 +75,20 @@ project's own checks on all three, and `make release` judges 1.2. At 1.1,
 notes (`doc/releases.rst`) give each release's change, its runs and what it
 closed.
 
-At 4503420, `make signoff` from a clean checkout with an empty build folder
-(run r37) rebuilt the three layouts of r29 with the same DEFs and gave
-SIGNOFF PASS for each, with `[frozen]` and the record check passing; all 39
-own checks passed and make ended with exit 0. The release run (r38) gave
-SIGNOFF PASS. The commits after 4503420 change only the documents, the run
-records and `tools/README.rst`; the CI run of 39ff38c, one of them (`.ci/run`
-in an empty environment), passed 11 of 11 checks in 8 minutes.
+At 2c7ebc8, `make signoff` from a clean checkout with an empty build folder
+(run r39) rebuilt the three layouts of r29 with the same DEFs and gave
+SIGNOFF PASS for each, with `[frozen]` and the record check passing; all 41
+own checks passed and make ended with exit 0. The release run (r40) gave
+SIGNOFF PASS. The commits after 2c7ebc8 change only the documents and the
+run records.
 
 ## Closed
 
 The release notes (`doc/releases.rst`) give each item in full.
 
+- 1.2.3: the views' netlist with supplies is compared with the GDS on the
+  views of 1.0 and 1.1 too; the integration notes give release 1.2's
+  figures.
 - 1.2.2: metal density is checked on every layout, by the kit's density deck.
 - 1.2.1: the views' netlist with supplies is compared with their GDS.
 - 1.2: the clock skew between registers that exchange data, from 0.518 to
@@ -121,8 +124,18 @@ The release notes (`doc/releases.rst`) give each item in full.
   net's RC network does. The read-back times the ports without drivers and
   passes. At ff, where hold is closed, the difference is within 1.6 ps
   (runs record r24).
-- The views of 1.0 and 1.1 are not compared with their GDS by the netlist
-  with supplies; that own check runs on the views of the last release.
+- Sign-off's `rtl` check proves all but 15 of its 20,117 compare points and
+  checks those 15, bits of the engines' `data_s4`, over 20,000 random cycles
+  (the check's note, again in run r39). The own proof of the balanced netlist
+  (`make clock-equiv`) proves it equal, register by register, to the
+  reference netlist that synthesis writes from the RTL, with all 6,456
+  registers paired, those of `data_s4` included. For those 15 points the
+  step from the RTL to that reference is therefore not proved.
+- The router's own DRC marks each of the 109 notch pins as a short with the
+  outside of the L, where the pin shape ends on the outline; sign-off's DRC
+  marks none of them, and the finishing stage lists them apart without
+  counting them (integration notes, section Routing over and around the
+  block).
 - The block carries no metal fill. The kit's minimum densities in 700 um
   windows, which it does not reach alone on any layer, were not checked;
   the fill over the block is left to the chip (integration notes, section
