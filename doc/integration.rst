@@ -334,9 +334,8 @@ flow's own parasitics at the slow and fast corners only.
 
 The clock report counts 454 port registers on ``clk`` and 82 on ``hclk``, and
 leaves out ``rst_n``, ``hresetn`` and the scan ports. The ``hclk`` figures
-equal those of release 1.0 (run r09). The
-``clk`` figures of release 1.0 were 4.163, 2.284 and 1.516 ns at the
-reference register (run r09).
+equal those of release 1.0 (run r09). The ``clk`` figures of release 1.0
+were 4.163, 2.284 and 1.516 ns at the reference register (run r09).
 
 Port budgets
 ------------

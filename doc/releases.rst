@@ -38,7 +38,8 @@ instances at the top. At 2c7ebc8, ``make signoff`` (run r39) rebuilt the
 three layouts of r29 with the same DEFs and gave SIGNOFF PASS for each,
 with ``[frozen]`` and the record check passing; all 41 own checks passed
 and make ended with exit 0, in 146 minutes. The release run (r40) gave
-SIGNOFF PASS.
+SIGNOFF PASS. The CI run of 66f066a, a documents commit after 2c7ebc8,
+passed 11 of 11 checks in 8 minutes.
 
 The integration notes now describe the layout handed over, release 1.2,
 with its own figures, and give the figures of 1.0 and 1.1 in a section of

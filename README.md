@@ -80,7 +80,8 @@ At 2c7ebc8, `make signoff` from a clean checkout with an empty build folder
 SIGNOFF PASS for each, with `[frozen]` and the record check passing; all 41
 own checks passed and make ended with exit 0. The release run (r40) gave
 SIGNOFF PASS. The commits after 2c7ebc8 change only the documents and the
-run records.
+run records; the CI run of 66f066a, one of them (`.ci/run` in an empty
+environment), passed 11 of 11 checks in 8 minutes.
 
 ## Closed
 
