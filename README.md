@@ -153,9 +153,9 @@ The release notes (`doc/releases.rst`) give each item in full.
   clock balance.
 - `doc/interface.rst`: ports, registers, the engine I/O window, latencies,
   the microcode reload and the outcome wherever requests meet.
-- `doc/integration.rst`: outline, supplies, clocks, budgets, resets, scan,
-  the notch pin order, routing rules, power, the hand-off views and what
-  releases 1.1 and 1.2 moved.
+- `doc/integration.rst`: the layout handed over (release 1.2) with its
+  outline, supplies, clocks, budgets, resets, scan, notch pin order, routing
+  rules, power and hand-off views, and the figures of earlier releases.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/verification.rst`: the testbench, the runs and the reference model.
 - `doc/releases.rst`: the release notes, with each release's change, runs and
