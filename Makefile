@@ -80,6 +80,7 @@ synth: $(SYNTH_DIR)/banned.log
 
 include flow/layout.mk
 include flow/checks.mk
+include flow/rtl_points.mk
 include flow/views.mk
 include flow/pg_lvs.mk
 include flow/density.mk
@@ -105,7 +106,8 @@ clean::
 
 # CONTINUOUS INTEGRATION
 # Each check runs in its own make call, so one failure does not hide the others.
-CI_CHECKS = test-cells bench eco-bench ci-flow equiv test-equiv early scan-shift test-scan-shift pin-order test-pin-order
+CI_CHECKS = test-cells bench eco-bench ci-flow equiv test-equiv early scan-shift test-scan-shift pin-order test-pin-order \
+            rtl-points test-rtl-points
 
 ci:
 	@pass=0; fail=0; \
@@ -123,15 +125,15 @@ ci:
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS = check-floorplan scan-shift pin-order clock-report clock-spread ir-edges timing-figures views-readback \
              test-views-readback test-own-checks test-ir-edges xcheck eco-except-check test-eco-except density test-density \
-             views-pg-lvs
-ECO_CHECK_SETTINGS = CHECKS_STAGE=eco CHECKS_DIR=build/eco/checks CHECKS_SIGNOFF=build/signoff/eco \
+             views-pg-lvs rtl-points test-rtl-points
+ECO_CHECK_SETTINGS = CHECKS_STAGE=eco CHECKS_DIR=build/eco/checks CHECKS_SIGNOFF=build/signoff/eco RTL_POINTS_DESIGN=eco/design.json \
                      SCAN_CHAIN_REPORT=build/layout/reports/eco_scan_chains.rpt
 ECO_OWN_CHECKS = scan-shift pin-order clock-report clock-spread ir-edges timing-figures eco-views-readback eco-equiv eco-xcheck \
-                 density eco-views-pg-lvs
-CLOCK_CHECK_SETTINGS = CHECKS_STAGE=eco_clock CHECKS_DIR=build/clock/checks CHECKS_SIGNOFF=build/signoff/clock \
+                 density eco-views-pg-lvs rtl-points
+CLOCK_CHECK_SETTINGS = CHECKS_STAGE=eco_clock CHECKS_DIR=build/clock/checks CHECKS_SIGNOFF=build/signoff/clock RTL_POINTS_DESIGN=eco/design.json \
                        SCAN_CHAIN_REPORT=build/layout/reports/eco_clock_scan_chains.rpt
 CLOCK_OWN_CHECKS = scan-shift pin-order clock-report clock-spread ir-edges timing-figures clock-views-readback clock-equiv \
-                   clock-except-check test-clock-except clock-views-pg-lvs test-clock-views-pg-lvs density
+                   clock-except-check test-clock-except clock-views-pg-lvs test-clock-views-pg-lvs density rtl-points
 
 signoff: synth place finish gds views eco-gds eco-views clock-gds clock-views
 	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) --out build/signoff/full
