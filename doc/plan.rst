@@ -781,6 +781,14 @@ long in wire. Resizing the tree's cells in the clock round gained 0.146 ns
 and moved 51 more cells of release 1.1, and was not adopted (runs record
 r35). A shorter tree would need a new synthesis and placement of the cone.
 
+Sign-off's ``rtl`` check, which compares each layout with the RTL itself,
+leaves bits 0 to 4 of ``data_s4`` undecided in all three engines and on all
+three layouts, and checks them on random cycles. The own check
+``rtl-points`` (``flow/rtl_points.mk``, from release 1.2.4) proves those 15
+points against the RTL as Yosys elaborates it, the cone of each point with
+the registers, macro pins and inputs as shared cut points (runs record
+r41).
+
 
 Release 1.2 clock balance
 -------------------------

@@ -461,3 +461,14 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r40_release_run.rst`
+   * - r41
+     - 4f57bc6
+     - the 15 ``data_s4`` points that sign-off's ``rtl`` check leaves undecided, proved against the RTL on the three layouts of the development build and the CI flow's placed netlist (own check): 15 of 15 equivalent on each; the netlist with two D connections swapped fails
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r41_rtl_points.rst`
