@@ -14,8 +14,8 @@ rebuilt the same way: clone the repository, check out the commit, run
      - Commit
      - Layouts that ``make signoff`` builds
      - Layout that ``make release`` judges
-   * - 1.2.3, 1.2.2, 1.2.1, 1.2
-     - 2c7ebc8, 4503420, 2121d7c, 717994c
+   * - 1.2.4, 1.2.3, 1.2.2, 1.2.1, 1.2
+     - dc3f5c7, 2c7ebc8, 4503420, 2121d7c, 717994c
      - 1.0, 1.1 and 1.2
      - 1.2 (``signoff/pec_cluster_clock.toml``)
    * - 1.1.2, 1.1.1, 1.1
@@ -26,6 +26,34 @@ rebuilt the same way: clone the repository, check out the commit, run
      - 283b9d0
      - 1.0
      - 1.0 (``signoff/pec_cluster.toml``)
+
+Release 1.2.4
+-------------
+
+Release 1.2.4 hands over the same layout and views as 1.2 and adds an own
+proof of the 15 compare points that sign-off's ``rtl`` check leaves
+undecided on every layout, bits 0 to 4 of each engine's ``data_s4`` (the
+count bits of ``clz``, ``ctz`` and ``cpop`` and the low bits of the other
+results). Sign-off checks them over 20,000 random cycles, and the own proof
+of the balanced netlist had paired them against synthesis' reference
+netlist only, not against the RTL. ``make rtl-points`` elaborates the RTL
+with Yosys (``read_slang``), reads the netlist with its cells' Liberty
+functions, and has ABC's ``cec`` compare each point's next-state function
+in the two designs, with every register, macro pin and input of the cones
+as a shared cut point and scan_en at 0. ``make signoff`` runs it on the
+layouts of 1.0, 1.1 and 1.2 and CI on the placed netlist of its flow, and
+``make test-rtl-points`` shows a netlist with two D connections swapped
+failing as NOT EQUIVALENT (runs record r41). At dc3f5c7, ``make signoff``
+(run r42) rebuilt the three layouts of r29 with the same DEFs and gave
+SIGNOFF PASS for each, with ``[frozen]`` and the record check passing; all
+45 own checks passed and make ended with exit 0, in 137 minutes. The
+release run (r43) gave SIGNOFF PASS. The CI run of aefd08f, a documents
+commit after dc3f5c7, passed 13 of 13 checks in 11 minutes, the proof on
+the placed netlist and its test among them.
+
+Closed: the 15 ``data_s4`` points had been checked against the RTL on
+random cycles only. Sign-off's ``rtl`` check itself still leaves them
+undecided.
 
 Release 1.2.3
 -------------

@@ -472,3 +472,25 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r41_rtl_points.rst`
+   * - r42
+     - dc3f5c7
+     - ``make signoff`` from a clean checkout to the three layouts and their views, whole sign-off of each, own checks with the 15 ``data_s4`` points proved against the RTL on every layout; all three SIGNOFF PASS, own checks 45 of 45
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 137 added, 24 resized, 15 moved
+     - cells 361,614
+     - `r42_clean_make_signoff.rst`
+   * - r43
+     - dc3f5c7
+     - release run of 1.2.4 on the r42 build, SIGNOFF PASS
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 
+     - 
+     - `r43_release_run.rst`

@@ -18,9 +18,10 @@ inputs, which it pairs by name and makes shared free inputs. ABC's ``cec``
 decides each pair of cones, with scan_en held at 0, a conflict limit of
 10^9 and a time limit of one hour a point. Only "Networks are equivalent"
 passes. The check assumes that the registers it pairs by name hold equal
-values, as a proof point by point does; sign-off's ``rtl`` check proves the
-other 20,102 compare points, so between them every compare point is proved
-against the RTL.
+values, as a proof point by point does; sign-off's ``rtl`` check proves
+the other compare points (20,102 of 20,117 on release 1.2's layout, 20,105
+of 20,120 on 1.0's), so between them every compare point is proved against
+the RTL.
 
 Run on the development build at 4f57bc6, whose DEFs and netlists equal
 r39's (DEF sha256 prefixes 7d67856d2952ce7e, f7eac0330863d772,

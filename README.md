@@ -18,9 +18,9 @@ L-shaped outline whose northeast notch holds the lookup block.
 The layout handed over is release 1.2's. Every figure is from run r29
 (`make signoff` from a clean checkout of the 1.2 commit), the sign-off
 command's report unless the row names an own check, with 1.1's figure from
-r18 where it moved. Runs r33, r37 and r39, the same at the 1.2.1, 1.2.2 and
-1.2.3 commits, rebuilt the same layouts and gave the same sign-off figures,
-with the record check holding them to `runs/signoff.csv`. Every SRAM path rests
+r18 where it moved. Runs r33, r37, r39 and r42, the same at the 1.2.1,
+1.2.2, 1.2.3 and 1.2.4 commits, rebuilt the same layouts and gave the same
+sign-off figures, with the record check holding them to `runs/signoff.csv`. Every SRAM path rests
 on the SRAMs' typical-only Liberty with a 10% derate, so those figures are
 estimates.
 
@@ -28,7 +28,7 @@ estimates.
 |---|---|---|---|
 | Banned cells | 0 in every netlist | 0 in both syntheses and in every stage's netlist of all three layouts, the three ECO rounds included | r29 |
 | Function | RV32I+Zbb engines, crossbar, memories, lookup, AHB-Lite, and the reload rule | bench 16 of 16 items (12 runs), gate-level simulation 24 of 24 | r29 |
-| Equivalence | netlist equal to the resynthesized RTL and to the RTL | `equiv` and `rtl` pass; own proof of the balanced netlist against the changed RTL passes | r29 |
+| Equivalence | netlist equal to the resynthesized RTL and to the RTL | `equiv` and `rtl` pass; own proof of the balanced netlist against the changed RTL passes; the 15 points that `rtl` leaves to random cycles are proved against the RTL on every layout (own check) | r29, r42 |
 | Frozen layout | ports, pins, pin order, outline, placement and logic of 1.1 | pass; 137 cells added, 0 removed, 24 resized, 15 moved (listed with their reason), 1,110 nets rerouted | r29 |
 | Throughput | one header every 24 cycles | 21.71 cycles per header | r29 |
 | Core clock, setup | 75 MHz at ss 1.60 V 100 C, 5% OCV, 0.4 ns | +0.625 ns (1.1: +0.441 ns, 1.0: +1.448 ns) | r29 |
@@ -55,6 +55,7 @@ estimates.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
+| 1.2.4 | dc3f5c7 | Release 1.2's layout and views, unchanged, with an own proof of the 15 compare points that sign-off's `rtl` check leaves to random cycles | SIGNOFF PASS, own checks 45 of 45 (runs r42, r43) |
 | 1.2.3 | 2c7ebc8 | Release 1.2's layout and views, unchanged, with the netlist with supplies compared against the GDS on the views of every release | SIGNOFF PASS, own checks 41 of 41 (runs r39, r40) |
 | 1.2.2 | 4503420 | Release 1.2's layout and views, unchanged, with an own check of metal density by the kit's density deck | SIGNOFF PASS, own checks 39 of 39 (runs r37, r38) |
 | 1.2.1 | 2121d7c | Release 1.2's layout and views, unchanged, with an own check that compares the views' netlist with supplies against their GDS | SIGNOFF PASS, own checks 35 of 35 (runs r33, r34) |
@@ -75,18 +76,22 @@ project's own checks on all three, and `make release` judges 1.2. At 1.1,
 notes (`doc/releases.rst`) give each release's change, its runs and what it
 closed.
 
-At 2c7ebc8, `make signoff` from a clean checkout with an empty build folder
-(run r39) rebuilt the three layouts of r29 with the same DEFs and gave
-SIGNOFF PASS for each, with `[frozen]` and the record check passing; all 41
-own checks passed and make ended with exit 0. The release run (r40) gave
-SIGNOFF PASS. The commits after 2c7ebc8 change only the documents and the
-run records; the CI run of 66f066a, one of them (`.ci/run` in an empty
-environment), passed 11 of 11 checks in 8 minutes.
+At dc3f5c7, `make signoff` from a clean checkout with an empty build folder
+(run r42) rebuilt the three layouts of r29 with the same DEFs and gave
+SIGNOFF PASS for each, with `[frozen]` and the record check passing; all 45
+own checks passed and make ended with exit 0, in 137 minutes. The release
+run (r43) gave SIGNOFF PASS. The commits after dc3f5c7 change only the
+documents and the run records; the CI run of aefd08f, one of them
+(`.ci/run` in an empty environment), passed 13 of 13 checks in 11 minutes.
 
 ## Closed
 
 The release notes (`doc/releases.rst`) give each item in full.
 
+- 1.2.4: the 15 compare points of each layout that sign-off's `rtl` check
+  leaves undecided, bits 0 to 4 of the engines' `data_s4`, are proved
+  against the RTL by an own check; sign-off's check itself still rests them
+  on random cycles.
 - 1.2.3: the views' netlist with supplies is compared with the GDS on the
   views of 1.0 and 1.1 too; the integration notes give release 1.2's
   figures.
@@ -125,13 +130,6 @@ The release notes (`doc/releases.rst`) give each item in full.
   net's RC network does. The read-back times the ports without drivers and
   passes. At ff, where hold is closed, the difference is within 1.6 ps
   (runs record r24).
-- Sign-off's `rtl` check proves all but 15 of its 20,117 compare points and
-  checks those 15, bits of the engines' `data_s4`, over 20,000 random cycles
-  (the check's note, again in run r39). The own proof of the balanced netlist
-  (`make clock-equiv`) proves it equal, register by register, to the
-  reference netlist that synthesis writes from the RTL, with all 6,456
-  registers paired, those of `data_s4` included. For those 15 points the
-  step from the RTL to that reference is therefore not proved.
 - The router's own DRC marks each of the 109 notch pins as a short with the
   outside of the L, where the pin shape ends on the outline; sign-off's DRC
   marks none of them, and the finishing stage lists them apart without
@@ -168,14 +166,15 @@ The release notes (`doc/releases.rst`) give each item in full.
 
 The project needs the sky130A PDK in `$PDK_ROOT` (sky130_fd_sc_hd and
 sky130_sram_macros), OpenROAD and OpenSTA, KLayout with its Python module,
-Verilator, Magic, Netgen, Python 3, GNU make and patch, the installed sign-off command
+Verilator, Magic, Netgen, Yosys with its `read_slang` front end and its ABC
+(`yosys-abc`), Python 3, GNU make and patch, the installed sign-off command
 `signoff`, and the synthesis, place-and-route, simulation and equivalence
 tools named in `tools/README.rst`. `build/` may be a link to a folder
 outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Cell-list test, bench with coverage and mutants of both releases, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run, and the failing-input tests of the own checks it runs. Prints `N passed, N failed`. |
+| `make ci` | The test command. Cell-list test, bench with coverage and mutants of both releases, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the proof of its 15 `data_s4` points against the RTL, the early sign-off run, and the failing-input tests of the own checks it runs. Prints `N passed, N failed`. |
 | `make synth` | Synthesis on the restricted cell list, with the banned-instance count |
 | `make place` | Floorplan, power grid, scan swap, global placement, scan stitching, legal placement |
 | `make gds` | Clock tree, routing, fill, final database and GDS of release 1.0 |
@@ -185,6 +184,7 @@ outside the checkout.
 | `make clock-gds` | The clock balance round on release 1.1's routed database, GDS and picture |
 | `make clock-except` | Writes the frozen check's list of moved cells from the clock round's report |
 | `make clock-views-pg-lvs` | Compares the netlist with supplies of release 1.2's views against an extraction of their GDS |
+| `make rtl-points` | Proves the 15 `data_s4` points that sign-off's `rtl` check leaves undecided against the RTL, on release 1.0's layout; `make own-checks` runs it on all three with the settings `ECO_CHECK_SETTINGS` and `CLOCK_CHECK_SETTINGS` of the Makefile |
 | `make density` | Runs the kit's density deck on a layout's GDS (`CHECKS_STAGE=final`, `eco` or `eco_clock`) |
 | `make views`, `make eco-views`, `make clock-views` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of each release |
 | `make signoff` | Everything from a clean checkout to the three layouts and their views, the whole sign-off run of each and the project's own checks on all three |
