@@ -81,8 +81,9 @@ At dc3f5c7, `make signoff` from a clean checkout with an empty build folder
 SIGNOFF PASS for each, with `[frozen]` and the record check passing; all 45
 own checks passed and make ended with exit 0, in 137 minutes. The release
 run (r43) gave SIGNOFF PASS. The commits after dc3f5c7 change only the
-documents and the run records; the CI run of aefd08f, one of them
-(`.ci/run` in an empty environment), passed 13 of 13 checks in 11 minutes.
+documents and the run records; the CI runs of aefd08f and 7b83443, two of
+them (`.ci/run` in an empty environment), passed 13 of 13 checks in 11 and
+14 minutes.
 
 ## Closed
 
