@@ -30,7 +30,7 @@ Clocks and resets
      - Core reset, active low, asynchronous assertion and release.
    * - ``hclk``
      - in
-     - Fabric clock, 50 MHz (20 ns), asynchronous to ``clk``.
+     - Fabric clock, 50 MHz (20 ns), asynchronous to ``clk``. The bridge also works with any slower ``hclk``.
    * - ``hresetn``
      - in
      - Fabric reset, active low. Asserted asynchronously, released synchronously to the rising edge of ``hclk``, as the AMBA system reset controller provides.
@@ -372,7 +372,7 @@ The slave decodes 16 KB. Every access must be a word (``ahb_size`` = 2) at an
 address that is a multiple of four. IDLE and BUSY transfers, and cycles with
 ``ahb_sel`` low, get a zero-wait OKAY. Every accepted transfer that reaches
 the core adds wait states until the core has answered: six to ten ``hclk``
-cycles, since the request and the acknowledge each cross a two-stage
+cycles at 50 MHz, since the request and the acknowledge each cross a two-stage
 synchronizer and a transfer waits for the previous acknowledge to fall. An ERROR is the usual two-cycle response (``ahb_resp`` 1 with
 ``ahb_readyout`` 0, then with ``ahb_readyout`` 1) and has no effect.
 
@@ -499,10 +499,11 @@ The table gives the outcome wherever a microcode write meets another event.
 The bridge carries one AHB transfer at a time, and its handshake puts the
 execute cycles of two transfers several ``clk`` cycles apart. A microcode
 write therefore never executes in the same or the next cycle as another AHB
-transfer. At 75 MHz and an ``hclk`` of up to 200 MHz, a write issued right
-after the ``CTRL`` write that disables the last running engine executes after
-its drain and finds that engine stopped. With a faster ``hclk``, outside this
-block's rating, it can execute within the drain and complete with ERROR.
+transfer. At 75 MHz and an ``hclk`` of up to 200 MHz, four times the rated
+50 MHz, a write issued right after the ``CTRL`` write that disables the last
+running engine executes after its drain and finds that engine stopped. Only a
+still faster ``hclk`` could let it execute within the drain and complete with
+ERROR.
 
 .. list-table:: Microcode write against other events
    :header-rows: 1

@@ -16,7 +16,7 @@ Testbench
 ``tb/pec_tb.sv`` holds the clocks, the agents and the scoreboard, and
 ``tb/pec_tb_tests.svh`` the runs. ``clk`` takes its period from
 ``+period_ns``, and ``hclk`` runs at 20 ns with its edges offset from the
-``clk`` grid.
+``clk`` grid unless a run changes it.
 
 .. list-table:: Agents
    :header-rows: 1
@@ -155,7 +155,8 @@ Runs
 The release 1.0 bench has the first eleven runs below. Release 1.1 patches it
 (``eco/reload.patch``, applied to ``build/eco/src``) to the new microcode
 rule, changes the identifier it expects to 0x50450113 and adds
-``test=reload``, which alone changes the ``hclk`` period and phase.
+``test=reload``, which alone changes the ``hclk`` phase and runs it faster
+than 50 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -206,12 +207,14 @@ rule, changes the identifier it expects to 0x50450113 and adds
        past 0x1028 and every read-only register, with no effect. IDLE, BUSY
        and another slave's wait states. ``CTRL`` keeps only bits 2:0, and a
        write without an enable bit does not lock. Microcode writes and reads
-       back to back, writes refused while running, reads allowed while
-       running. In release 1.1, ``STATUS`` reads 0 at the first read after
-       the disable, a write then is accepted and read back, and after a new
-       enable a write is refused with the word kept (release 1.0 refused both
-       writes). After a core reset the microcode unlocks, and the reloaded
-       workload runs alone.
+       back to back. Six transfers at a 20 MHz ``hclk``, each different from
+       the one before, where the core takes a transfer in before the next
+       ``hclk`` edge after its request. Writes refused while running, reads
+       allowed while running. In release 1.1, ``STATUS`` reads 0 at the first
+       read after the disable, a write then is accepted and read back, and
+       after a new enable a write is refused with the word kept (release 1.0
+       refused both writes). After a core reset the microcode unlocks, and
+       the reloaded workload runs alone.
    * - ``test=queues``
      - 32 headers fill the ready queue with the engines off, and a 33rd must
        not get a beat in. Six stray responses with no thread parked. With

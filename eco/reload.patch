@@ -290,20 +290,19 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
  
    // CLOCKS AND RESETS
    real clk_period_ns;
-@@ -58,10 +59,21 @@
-     forever #(clk_period_ns / 2.0) clk = ~clk;
+@@ -59,12 +60,20 @@
    end
  
--  // hclk starts off the clk grid so that no edges meet at time 0
-+  // hclk starts off the clk grid so that no edges meet at time 0. A test may
+   // hclk starts off the clk grid so that no edges meet at time 0. A test may
+-  // change its half period.
 +  // change its half period, or stretch one low phase to move its edges
 +  // against clk, which only ever lengthens a cycle.
-+  real hclk_half_ns = 10.0;
+   real hclk_half_ns = 10.0;
 +  real hclk_stretch_ns = 0.0;
-+
+ 
    initial begin
      #3.1;
--    forever #10 hclk = ~hclk;
+-    forever #(hclk_half_ns) hclk = ~hclk;
 +    forever begin
 +      #(hclk_half_ns) hclk = ~hclk;
 +      if (!hclk && hclk_stretch_ns > 0.0) begin
@@ -314,7 +313,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
    end
  
    // DUT
-@@ -277,6 +289,14 @@
+@@ -280,6 +289,14 @@
    int lost_count;
    int truncated_sent;
    longint unsigned done_edge [$];
@@ -329,7 +328,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
  
    function automatic bit is_truncated(input int index);
      return in_beats[index] > 16;
-@@ -292,6 +312,7 @@
+@@ -295,6 +312,7 @@
      lost_count = 0;
      truncated_sent = 0;
      done_edge.delete();
@@ -337,7 +336,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
    endtask
  
    // A core reset loses every header between ingress and egress.
-@@ -317,6 +338,7 @@
+@@ -320,6 +338,7 @@
  
    task automatic check_egress_header();
      logic [31:0] tag;
@@ -345,7 +344,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
      int index;
      tag = egress_beat[egress_count - 1][63:32];
      if (tag[31:24] !== TAG_MARK || int'(tag[23:16]) != case_id)
-@@ -334,9 +356,15 @@
+@@ -337,9 +356,15 @@
        fail($sformatf("header %0d leaves egress, but its program frees it", index));
      if (egress_count != out_beats[index])
        fail($sformatf("header %0d leaves egress with %0d beats, expected %0d", index, egress_count, out_beats[index]));
@@ -364,7 +363,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
      if (keys_seen[index] != keys_wanted[index])
        fail($sformatf("header %0d leaves egress after %0d of its %0d lookups", index, keys_seen[index], keys_wanted[index]));
      state[index] = H_DONE;
-@@ -345,11 +373,14 @@
+@@ -348,11 +373,14 @@
    endtask
  
    // The key is matched to a header inside the cluster whose lookup it can be.
@@ -379,7 +378,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
          return;
        end
      fail($sformatf("lookup key %h from tag %0d matches no header inside the cluster", key, tag));
-@@ -396,6 +427,7 @@
+@@ -399,6 +427,7 @@
          ingress_beats_accepted++;
          if (ingress_beat == in_beats[ingress_current] - 1) begin
            state[ingress_current] = H_INSIDE;
@@ -387,7 +386,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
            accepted_count++;
            truncated_sent += int'(is_truncated(ingress_current));
            ingress_current = -1;
-@@ -475,6 +507,8 @@
+@@ -478,6 +507,8 @@
    bit          lookup_stall;          // lkq_ready held low
    bit          lookup_hold [4];       // responses for an engine held back
    bit          lookup_probe_check;
@@ -396,7 +395,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
    int          lookup_accepted;
    int          lookup_answered;
    int          pending_tag    [$];
-@@ -569,6 +603,11 @@
+@@ -572,6 +603,11 @@
              check_probe_timing(lkq_tag);
            probe_request[lkq_tag] = longint'(cycle);
            probe_response[lkq_tag] = -1;
@@ -408,7 +407,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
          end else begin
            check_key(lkq_tag, lkq_key);
          end
-@@ -823,6 +862,7 @@
+@@ -826,6 +862,7 @@
  
    // AHB MONITOR
    bit ahb_open;               // a data phase of the cluster is open
@@ -416,7 +415,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
    bit ahb_error_first;        // the previous cycle was the first of an ERROR
    int ahb_wait_cycles;
  
-@@ -842,8 +882,8 @@
+@@ -845,8 +882,8 @@
          fail("ERROR response has no second cycle");
        if (ahb_open && ahb_resp && ahb_readyout && !ahb_error_first)
          fail("ERROR response has no first cycle with ahb_readyout low");
@@ -427,7 +426,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
        ahb_error_first <= ahb_open && ahb_resp && !ahb_readyout;
        ahb_wait_cycles <= ahb_open && !ahb_readyout ? ahb_wait_cycles + 1 : 0;
        if (ahb_ready)
-@@ -887,8 +927,12 @@
+@@ -890,8 +927,12 @@
  
    // MICROCODE
    task automatic load_ucode(input string name);
@@ -441,7 +440,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
      ahb_start();
      for (int n = 0; n < ucode_count; n++) begin
        logic [31:0] address;
-@@ -902,6 +946,39 @@
+@@ -905,6 +946,39 @@
          fail($sformatf("microcode write %0d of %s gave %s", n, name, resp_name(xfer_resp[n])));
    endtask
  
@@ -481,7 +480,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
    // Reads words of the loaded image back, every step-th one, pipelined.
    task automatic verify_ucode(input int step);
      int count;
-@@ -1001,6 +1078,14 @@
+@@ -1004,6 +1078,14 @@
      lookup_mode = KEYS_TABLE;
      lookup_stall = 1'b0;
      lookup_probe_check = 1'b0;
@@ -496,7 +495,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
      lookup_accepted = 0;
      lookup_answered = 0;
      lookup_was_valid = 1'b0;
-@@ -1014,6 +1099,7 @@
+@@ -1017,6 +1099,7 @@
        probe_previous[t] = '0;
        probe_request[t] = -1;
        probe_response[t] = -1;
@@ -507,7 +506,7 @@ diff -ruN a/tb/pec_tb.sv b/tb/pec_tb.sv
 diff -ruN a/tb/pec_tb_tests.svh b/tb/pec_tb_tests.svh
 --- a/tb/pec_tb_tests.svh
 +++ b/tb/pec_tb_tests.svh
-@@ -424,12 +424,22 @@
+@@ -449,12 +449,22 @@
      verify_ucode(1);
      verify_ucode(1);
      expect_reg(14'h0FFC, 32'hA5A5_5A5A, "last microcode word after a refused write");
@@ -532,7 +531,7 @@ diff -ruN a/tb/pec_tb_tests.svh b/tb/pec_tb_tests.svh
      // reload after a core reset, then only the new code runs
      apply_reset(1'b1, 1'b0, 60.0);
      repeat (5) @(posedge hclk);
-@@ -694,11 +704,388 @@
+@@ -719,11 +729,388 @@
      expect_counters(header_count, header_count, truncated_sent, key_count, stray_count);
    endtask
  
@@ -923,7 +922,7 @@ diff -ruN a/tb/pec_tb_tests.svh b/tb/pec_tb_tests.svh
  
    function automatic bit known_test(input string name);
      foreach (test_names[n])
-@@ -794,3 +1181,11 @@
+@@ -819,3 +1206,11 @@
        finish_test();
      end
    end

@@ -58,10 +58,13 @@ module pec_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
-  // hclk starts off the clk grid so that no edges meet at time 0
+  // hclk starts off the clk grid so that no edges meet at time 0. A test may
+  // change its half period.
+  real hclk_half_ns = 10.0;
+
   initial begin
     #3.1;
-    forever #10 hclk = ~hclk;
+    forever #(hclk_half_ns) hclk = ~hclk;
   end
 
   // DUT

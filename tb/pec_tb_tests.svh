@@ -415,6 +415,31 @@
     expect_reg(14'h0FFC, 32'hA5A5_5A5A, "last microcode word");
     expect_reg(14'h0800, 32'h0123_4567, "microcode word 0x800");
 
+    // slow fabric clock
+    // At 20 MHz the core takes a transfer in before the next hclk edge after
+    // its request, so the bridge's transfer registers must be loaded at the
+    // request. Every transfer here differs from the one before it.
+    hclk_half_ns = 25.0;
+    ahb_start();
+    ahb_push(1'b1, 1'b1, 14'h0404, 32'h3C3C_C3C3);
+    ahb_push(1'b1, 1'b0, ID, 'x);
+    ahb_push(1'b1, 1'b1, 14'h0C08, 32'h5AA5_0FF0);
+    ahb_push(1'b1, 1'b0, 14'h0404, 'x);
+    ahb_push(1'b1, 1'b0, 14'h0C08, 'x);
+    ahb_push(1'b1, 1'b0, FREE_SLOTS, 'x);
+    ahb_execute();
+    for (int n = 0; n < 6; n++)
+      if (xfer_resp[n] != OKAY)
+        fail($sformatf("transfer %0d at 20 MHz hclk gave %s", n, resp_name(xfer_resp[n])));
+    if (xfer_rdata[1] !== ID_VALUE)
+      fail($sformatf("ID reads %h at 20 MHz hclk", xfer_rdata[1]));
+    if (xfer_rdata[3] !== 32'h3C3C_C3C3 || xfer_rdata[4] !== 32'h5AA5_0FF0)
+      fail($sformatf("microcode words written at 20 MHz hclk read %h and %h", xfer_rdata[3], xfer_rdata[4]));
+    if (xfer_rdata[5] !== 32)
+      fail($sformatf("FREE_SLOTS reads %h at 20 MHz hclk", xfer_rdata[5]));
+    hclk_half_ns = 10.0;
+    @(posedge hclk);
+
     // running: writes refused, reads allowed
     lookup_mode = KEYS_PROBE;
     traffic(0, 100, 90, 5, 60, 1'b0);
