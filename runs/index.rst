@@ -494,3 +494,14 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r43_release_run.rst`
+   * - r44
+     - 00ffc04
+     - bench, mutants and gate-level runs with ``test=ahb`` running six transfers at a 20 MHz ``hclk``: mutant 106 caught in both benches' draws (control logic 20 of 20), mutant 30 still survives
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r44_mutant_106.rst`
