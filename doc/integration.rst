@@ -258,7 +258,9 @@ Clocks
 ------
 
 ``clk`` and ``hclk`` are asynchronous in both modes. Both enter on the west
-edge among the AHB pins.
+edge among the AHB pins. ``hclk`` may also run slower than 50 MHz, because
+the bridge's handshake waits for each side's answer whatever the ratio of
+the clocks (interface, section Clocks and resets).
 
 .. list-table:: Clock ports
    :header-rows: 1
