@@ -642,11 +642,40 @@ L outline, SRAMs included:
      - 6.6%
      - 11.6%
 
-The kit's Magic script ``check_density.py`` also sets minimum densities in
-700 um windows (35% on li1 to met4, 45% on met5), which the block alone
-does not reach and which were not checked here. The fill that reaches them
-over the block must be added on the chip's merged GDS, since the LEF
-obstructs every layer over the L. The block's parasitics and timing hold no
+The kit's Magic script ``check_density.py`` sets the same maxima and also
+minima (35% on li1 to met4, 45% on met5) in 700 um windows stepped by
+70 um. ``make density-windows`` measures the 512 windows that lie wholly
+inside the L (runs record r45). The densest is met1 at 28.4%, so no window
+comes near a maximum. The block alone reaches the minimum in no window, and
+on release 1.2 its lowest windows are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - li1
+     - met1
+     - met2
+     - met3
+     - met4
+     - met5
+   * - Lowest window
+     - 9.6%
+     - 16.2%
+     - 3.7%
+     - 1.7%
+     - 4.1%
+     - 11.6%
+   * - Highest window
+     - 23.3%
+     - 28.4%
+     - 19.4%
+     - 18.3%
+     - 12.7%
+     - 11.9%
+
+The fill that reaches the minima over the block must be added on the chip's
+merged GDS, since the LEF obstructs every layer over the L. The block's parasitics and timing hold no
 fill, so the chip's fill adds capacitance that the block's slack must
 cover (+0.625 ns at ss).
 

@@ -505,3 +505,14 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r44_mutant_106.rst`
+   * - r45
+     - d146d98
+     - metal density in 700 um windows on the three layouts of the development build (own check): highest window met1 at 28.4% against the maximum of 60%; every window below the minimum, which is left to the chip's fill; a GDS with met2 at 80% fails
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r45_density_windows.rst`
