@@ -30,7 +30,7 @@ Clocks and resets
      - Core reset, active low, asynchronous assertion and release.
    * - ``hclk``
      - in
-     - Fabric clock, 50 MHz (20 ns), asynchronous to ``clk``. The bridge also works with any slower ``hclk``.
+     - Fabric clock, 50 MHz (20 ns), asynchronous to ``clk``. The bridge also works with any slower ``hclk``, and each reset must then last three of its cycles.
    * - ``hresetn``
      - in
      - Fabric reset, active low. Asserted asynchronously, released synchronously to the rising edge of ``hclk``, as the AMBA system reset controller provides.

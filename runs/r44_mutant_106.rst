@@ -62,9 +62,8 @@ takes ``execute`` at every ``clk`` edge, and ``execute`` is 0 while the
 core reset holds ``armed`` at 0, so it differs only between the assertion
 of the core reset and the next ``clk`` edge. A memory or register access
 can then still be issued. Every register it could reach is held in reset,
-and the interface leaves the microcode undefined after a core reset in the
-same or the next cycle as a microcode write, so no run that keeps to the
-interface can tell the two apart. The bench may not look inside the block.
+and the interface leaves the contents of every SRAM undefined after a core
+reset, so no run that keeps to the interface can tell the two apart. The bench may not look inside the block.
 Sign-off's proof did not replace the mutant either, which we take to be
 because it cuts the SRAMs out and the mutant changes their write pins
 during the reset. It stays a survivor and is listed as a weakness.
