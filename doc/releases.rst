@@ -14,8 +14,8 @@ rebuilt the same way: clone the repository, check out the commit, run
      - Commit
      - Layouts that ``make signoff`` builds
      - Layout that ``make release`` judges
-   * - 1.2.4, 1.2.3, 1.2.2, 1.2.1, 1.2
-     - dc3f5c7, 2c7ebc8, 4503420, 2121d7c, 717994c
+   * - 1.2.5, 1.2.4, 1.2.3, 1.2.2, 1.2.1, 1.2
+     - d146d98, dc3f5c7, 2c7ebc8, 4503420, 2121d7c, 717994c
      - 1.0, 1.1 and 1.2
      - 1.2 (``signoff/pec_cluster_clock.toml``)
    * - 1.1.2, 1.1.1, 1.1
@@ -26,6 +26,38 @@ rebuilt the same way: clone the repository, check out the commit, run
      - 283b9d0
      - 1.0
      - 1.0 (``signoff/pec_cluster.toml``)
+
+Release 1.2.5
+-------------
+
+Release 1.2.5 hands over the same layout and views as 1.2. Its bench
+catches mutant 106, which had survived every draw of sign-off's
+``mutants`` check since release 1.0. The mutant loads the bridge's transfer
+registers one ``hclk`` edge after the request instead of with it, which no
+run could see at 50 MHz, because the core takes a transfer in after that
+edge. The bridge works with any slower ``hclk``, as the interface now
+states, and ``test=ahb`` runs six transfers at 20 MHz, where the core takes
+each transfer in before that edge. Both benches catch the mutant there, and
+20 of 20 control-logic mutants are caught (runs record r44). Mutant 30
+still survives, and r44 argues again that no run within the interface can
+show it.
+
+``make density-windows`` measures li1 and met1 to met5 in the kit's 700 um
+windows, stepped by 70 um, over the 512 windows wholly inside the outline,
+and fails above the kit's maximum of 60% (76% on met5). The densest window
+is met1 at 28.4%. The kit's minimum, 35% (45% on met5), is reached in no
+window and is left to the chip's fill, as before (runs record r45).
+``make signoff`` runs the check on all three layouts.
+
+At d146d98, ``make signoff`` (run r46) rebuilt the three layouts of r29
+with the same DEFs and gave SIGNOFF PASS for each, with ``[frozen]`` and the
+record check passing and mutants 29 of 30 and 20 of 20 on each bench; all
+49 own checks passed and make ended with exit 0, in 150 minutes. The
+release run (r47) gave SIGNOFF PASS. The CI run of d146d98 passed 13 of 13
+checks in 12 minutes.
+
+Closed: mutant 106 had no test that could catch it. The maximum metal
+density in windows had not been checked.
 
 Release 1.2.4
 -------------

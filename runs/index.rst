@@ -516,3 +516,25 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r45_density_windows.rst`
+   * - r46
+     - d146d98
+     - ``make signoff`` from a clean checkout to the three layouts and their views, whole sign-off of each with the bench's 20 MHz ``hclk`` transfers, own checks with metal density in 700 um windows on every layout; all three SIGNOFF PASS, mutants 29 of 30 and 20 of 20 on each, own checks 49 of 49
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 137 added, 24 resized, 15 moved
+     - cells 361,614
+     - `r46_clean_make_signoff.rst`
+   * - r47
+     - d146d98
+     - release run of 1.2.5 on the r46 build, SIGNOFF PASS
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 
+     - 
+     - `r47_release_run.rst`

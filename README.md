@@ -18,9 +18,9 @@ L-shaped outline whose northeast notch holds the lookup block.
 The layout handed over is release 1.2's. Every figure is from run r29
 (`make signoff` from a clean checkout of the 1.2 commit), the sign-off
 command's report unless the row names an own check, with 1.1's figure from
-r18 where it moved. Runs r33, r37, r39 and r42, the same at the 1.2.1,
-1.2.2, 1.2.3 and 1.2.4 commits, rebuilt the same layouts and gave the same
-sign-off figures, with the record check holding them to `runs/signoff.csv`. Every SRAM path rests
+r18 where it moved. Runs r33, r37, r39, r42 and r46, the same at the
+1.2.1, 1.2.2, 1.2.3, 1.2.4 and 1.2.5 commits, rebuilt the same layouts and
+gave the same sign-off figures, with the record check holding them to `runs/signoff.csv`. Every SRAM path rests
 on the SRAMs' typical-only Liberty with a 10% derate, so those figures are
 estimates.
 
@@ -40,8 +40,8 @@ estimates.
 | Routing layers | signals on met1 to met4, met5 power only | routing passes | r29 |
 | Static IR drop | 3% per rail, 5 mW per SRAM; the block's share 1% (plan) | 11.05 mV (0.61%) fed at the strap ends, own check; sign-off's `ir` with ideal met5 pins 0.044% | r29 |
 | Scan | 8 balanced chains per domain | `core` 793 to 794 flops, `fab` 12 to 13; shift simulation through all 16 chains passes | r29 |
-| DRC, LVS | no marker | pass (SRAMs as the kit's black boxes); the kit's density deck writes no marker on any layout, met1 at 20.0% (own check) | r29, r37 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | r29 |
+| DRC, LVS | no marker | pass (SRAMs as the kit's black boxes); the kit's density deck writes no marker on any layout, met1 at 20.0%; in 700 um windows no layer above 28.4% against the maximum of 60% (own checks) | r29, r37, r46 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 20 of 20 (1.2.4 and earlier: 19 of 20) | r46 |
 | Notch pin order | documented for the lookup block | unchanged, own check passes | r29 |
 | Hand-off views | GDS, LEF, timing model, netlist, constraints, cell-list script | `make clock-views`; read-back passes for every view at every corner, LEF routed in a top with no violation (own check); the netlist with supplies of every release matches an extraction of its GDS (own check) | r29, r33, r39 |
 
@@ -55,6 +55,7 @@ estimates.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
+| 1.2.5 | d146d98 | Release 1.2's layout and views, unchanged, with a bench run at a 20 MHz fabric clock that catches a surviving mutant, and an own check of metal density in 700 um windows | SIGNOFF PASS, own checks 49 of 49 (runs r46, r47) |
 | 1.2.4 | dc3f5c7 | Release 1.2's layout and views, unchanged, with an own proof of the 15 compare points that sign-off's `rtl` check leaves to random cycles | SIGNOFF PASS, own checks 45 of 45 (runs r42, r43) |
 | 1.2.3 | 2c7ebc8 | Release 1.2's layout and views, unchanged, with the netlist with supplies compared against the GDS on the views of every release | SIGNOFF PASS, own checks 41 of 41 (runs r39, r40) |
 | 1.2.2 | 4503420 | Release 1.2's layout and views, unchanged, with an own check of metal density by the kit's density deck | SIGNOFF PASS, own checks 39 of 39 (runs r37, r38) |
@@ -76,19 +77,22 @@ project's own checks on all three, and `make release` judges 1.2. At 1.1,
 notes (`doc/releases.rst`) give each release's change, its runs and what it
 closed.
 
-At dc3f5c7, `make signoff` from a clean checkout with an empty build folder
-(run r42) rebuilt the three layouts of r29 with the same DEFs and gave
-SIGNOFF PASS for each, with `[frozen]` and the record check passing; all 45
-own checks passed and make ended with exit 0, in 137 minutes. The release
-run (r43) gave SIGNOFF PASS. The commits after dc3f5c7 change only the
-documents and the run records; the CI runs of aefd08f and 7b83443, two of
-them (`.ci/run` in an empty environment), passed 13 of 13 checks in 11 and
-14 minutes.
+At d146d98, `make signoff` from a clean checkout with an empty build folder
+(run r46) rebuilt the three layouts of r29 with the same DEFs and gave
+SIGNOFF PASS for each, with `[frozen]` and the record check passing; all 49
+own checks passed and make ended with exit 0, in 150 minutes. The release
+run (r47) gave SIGNOFF PASS. The commits after d146d98 change only the
+documents and the run records. The CI run of d146d98 (`.ci/run` in an
+empty environment) passed 13 of 13 checks in 12 minutes.
 
 ## Closed
 
 The release notes (`doc/releases.rst`) give each item in full.
 
+- 1.2.5: mutant 106 of the bridge, which survived every draw since 1.0, is
+  caught by transfers at a 20 MHz `hclk`; metal density is checked in the
+  kit's 700 um windows for the maximum, and the minimum's shortfall is
+  measured.
 - 1.2.4: the 15 compare points of each layout that sign-off's `rtl` check
   leaves undecided, bits 0 to 4 of the engines' `data_s4`, are proved
   against the RTL by an own check; sign-off's check itself still rests them
@@ -136,14 +140,15 @@ The release notes (`doc/releases.rst`) give each item in full.
   marks none of them, and the finishing stage lists them apart without
   counting them (integration notes, section Routing over and around the
   block).
-- The block carries no metal fill. The kit's minimum densities in 700 um
-  windows, which it does not reach alone on any layer, were not checked;
-  the fill over the block is left to the chip (integration notes, section
-  Metal density).
+- The block carries no metal fill, and no 700 um window inside it reaches
+  the kit's minimum density on any layer (met3 down to 1.7%, runs record
+  r45). The fill over the block is left to the chip (integration notes,
+  section Metal density). Windows that cross the outline and the
+  front-end layers were not measured.
 - Costs carried from 1.0: 3,977 slew and load buffers and 1,097 hold
   buffers, a thin hold margin of +0.090 ns on AHB write data, typical-only
-  SRAM views, and the two surviving mutants that runs record r04 argues
-  change nothing at the ports.
+  SRAM views, and the surviving mutant 30 of the bridge, which runs
+  records r04 and r44 argue no run within the interface can show.
 
 ## Documents
 
@@ -187,6 +192,7 @@ outside the checkout.
 | `make clock-views-pg-lvs` | Compares the netlist with supplies of release 1.2's views against an extraction of their GDS |
 | `make rtl-points` | Proves the 15 `data_s4` points that sign-off's `rtl` check leaves undecided against the RTL, on release 1.0's layout; `make own-checks` runs it on all three with the settings `ECO_CHECK_SETTINGS` and `CLOCK_CHECK_SETTINGS` of the Makefile |
 | `make density` | Runs the kit's density deck on a layout's GDS (`CHECKS_STAGE=final`, `eco` or `eco_clock`) |
+| `make density-windows` | Measures each metal layer's density in 700 um windows inside the outline, on the same GDS, and fails above the kit's maximum |
 | `make views`, `make eco-views`, `make clock-views` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of each release |
 | `make signoff` | Everything from a clean checkout to the three layouts and their views, the whole sign-off run of each and the project's own checks on all three |
 | `make release` | The sign-off run of release 1.2 with the release bars, on the same build |
