@@ -82,8 +82,9 @@ At d146d98, `make signoff` from a clean checkout with an empty build folder
 SIGNOFF PASS for each, with `[frozen]` and the record check passing; all 49
 own checks passed and make ended with exit 0, in 150 minutes. The release
 run (r47) gave SIGNOFF PASS. The commits after d146d98 change only the
-documents and the run records. The CI run of d146d98 (`.ci/run` in an
-empty environment) passed 13 of 13 checks in 12 minutes.
+documents and the run records. The CI runs of d146d98 and of the
+declaration commit 59cc174 (`.ci/run` in an empty environment) passed 13 of
+13 checks in 12 and 10 minutes.
 
 ## Closed
 
