@@ -122,7 +122,7 @@ before its RTL patch was written (items 20 to 24).
      - The last engine is disabled and a microcode write follows at once. If the lock fell with the enable bit, the write on port 0 could meet a fetch-ahead of the draining pipeline on port 1 of the same word.
      - serious
      - The lock is the OR of the engines' running bits, which fall eight cycles after the disable, once the last fetch has returned. At the rated clocks the bridge puts the next transfer after the drain, so such a write is accepted.
-     - model ``Control`` tests; bench run ``test=reload``: writes right after the disable at six ``hclk`` phases, with 0 to 3 idle cycles and at 200 MHz ``hclk``
+     - model ``Control`` tests; bench run ``test=reload``: writes right after the disable at six ``hclk`` phases with 0 to 3 idle cycles, all OKAY, and twelve at a 200 MHz ``hclk``, OKAY at the clock phases that run uses
    * - 22
      - A microcode write and the ``CTRL`` write that enables an engine follow each other as closely as AHB allows. A write that slips past the enable changes a word that the engine may already have fetched.
      - serious

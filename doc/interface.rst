@@ -55,7 +55,8 @@ timed at the port like any other ``hclk`` input.
        register files) become undefined, so the microcode must be loaded again
        before an engine is enabled. While ``rst_n`` is low and for two ``clk``
        cycles after it rises, ``ing_ready``, ``egr_valid`` and ``lkq_valid``
-       are 0 and ``lkr_valid`` is ignored. A header cut by the reset is lost,
+       are 0 and ``lkr_valid`` is ignored. ``ing_ready`` rises at the third
+       ``clk`` edge after ``rst_n`` rises. A header cut by the reset is lost,
        and an egress header cut by it ends without ``egr_last``. Bridge
        transfers follow the rules in `AHB transfers across a reset`_.
    * - ``hresetn`` alone
@@ -198,10 +199,10 @@ Every slot is always in exactly one of these states:
      - after egress has read its last beat
 
 Ingress takes the lowest-numbered free slot. A header that arrives with no
-free slot waits. Its first two beats are taken into the input buffer, and
-then ``ing_ready`` stays 0 until a slot is freed. The hardware
-does not check ownership. Microcode that sends or frees a slot it does not own
-breaks these rules, and the result is undefined.
+free slot waits. The input buffer takes two beats, which may belong to two
+headers, and then ``ing_ready`` stays 0 until a slot is freed. The hardware
+does not check ownership. Microcode that stores to, sends or frees a slot it
+does not own breaks these rules, and the result is undefined.
 
 Ingress
 -------
@@ -210,6 +211,7 @@ A header is the sequence of accepted beats up to and including the one with
 ``ing_last``. The first 16 beats are stored. Further beats are accepted and
 dropped, and the header is marked truncated with a length of 16 beats. A
 header enters the ready queue only after all its stored words are in the SRAM.
+A truncated header enters the ready queue after its ``ing_last`` beat.
 The ready queue holds 32 entries, so it never refuses a header. Headers enter
 the ready queue in arrival order.
 
@@ -217,10 +219,12 @@ Egress
 ------
 
 ``EGR_SEND`` queues a slot and a length. The egress queue holds 8 entries and
-is served in the order of the stores. Egress sends beats 0 to ``length-1`` of
-the slot, with ``egr_last`` on the final beat, and frees the slot once the last
-beat has been read from the SRAM. The data sent is whatever the slot holds
-when egress reads it.
+is served in the order of the stores. An entry leaves the queue once egress
+has read the header's last beat from the SRAM. Egress sends beats 0 to
+``length-1`` of the slot, with ``egr_last`` on the final beat, and frees the
+slot once the last beat has been read from the SRAM. A thread must not store
+to a slot after its ``EGR_SEND`` or ``HDR_FREE``, because the slot can already
+hold the next header.
 
 Engines and threads
 -------------------
@@ -229,7 +233,8 @@ Each engine runs eight threads. Every thread executes RV32I and the Zbb
 extension, with its own 32 registers and its own 12-bit PC. Microcode
 addresses wrap at 4 KB: the PC holds bits 11:0, and ``JAL``, ``JALR``,
 branches and ``AUIPC`` read and write it as a 12-bit value zero-extended to 32
-bits. All threads start at PC 0.
+bits. The link that ``JAL`` and ``JALR`` write is the 12-bit address of the
+next instruction, 0x000 at PC 0xFFC. All threads start at PC 0.
 
 * ``FENCE`` and ``FENCE.I`` execute as no-operations.
 * ``ECALL``, ``EBREAK``, every CSR instruction and every illegal instruction
@@ -280,7 +285,7 @@ Word loads and stores from 0x1000 reach the I/O window. ``slot`` means bits
    * - 0x1010
      - ``LK_SEND``
      - store
-     - Sends key ``{value, LK_KEY_LO}`` with the thread's tag, and parks the thread. Replays while the request queue (4 entries) is full.
+     - Sends key ``{value, LK_KEY_LO}`` with the thread's tag, and parks the thread. Replays while the request queue (4 entries, including the request shown on ``lkq_*``) is full.
    * - 0x1014
      - ``LK_RESULT``
      - load
@@ -392,7 +397,10 @@ A transfer completes with ERROR, and has no effect, when it is not a word
 access, when its address is not mapped, when it writes the microcode while the
 microcode is locked (`Microcode reload`_), when it writes a read-only
 register, or when the core is in reset (`AHB transfers across a reset`_).
-Microcode reads are allowed at any time.
+Transfers that are not word accesses, that are not mapped, or that start while
+the fabric side sees the core in reset complete with ERROR without wait
+states. Writes to read-only registers and refused microcode writes reach the
+core first. Microcode reads are allowed at any time.
 
 AHB register map
 ----------------
@@ -462,7 +470,8 @@ AHB register map
      - Block identifier. 31:16 0x5045, 15:8 major release, 7:4 minor
        release, 3:0 engine count. Release 1.0 reads 0x50450103.
 
-Counters are 32 bits wide and wrap.
+Counters are 32 bits wide and wrap. Bits of an engine that is not built read
+0, and writes to them are ignored.
 
 Enabling an engine marks every instruction register of its threads empty, so
 each thread fetches its next instruction afresh. Threads resume at their own
@@ -499,11 +508,11 @@ The table gives the outcome wherever a microcode write meets another event.
 The bridge carries one AHB transfer at a time, and its handshake puts the
 execute cycles of two transfers several ``clk`` cycles apart. A microcode
 write therefore never executes in the same or the next cycle as another AHB
-transfer. At 75 MHz and an ``hclk`` of up to 200 MHz, four times the rated
-50 MHz, a write issued right after the ``CTRL`` write that disables the last
-running engine executes after its drain and finds that engine stopped. Only a
-still faster ``hclk`` could let it execute within the drain and complete with
-ERROR.
+transfer. At the rated clocks, and with an ``hclk`` of up to twice the ``clk``
+frequency (150 MHz), a write issued right after the ``CTRL`` write that
+disables the last running engine executes after its drain and finds that
+engine stopped. A faster ``hclk`` can let it execute within the drain, and it
+then completes with ERROR.
 
 .. list-table:: Microcode write against other events
    :header-rows: 1

@@ -176,8 +176,8 @@ Memories
      - rs1 (A), rs2 (B)
 
 - Microcode: 1,024 words, word address ``PC[11:2]``, bank ``PC[2]``, row
-  ``PC[11:3]``. Writable over AHB only between a core reset and the first
-  engine enable, readable at any time.
+  ``PC[11:3]``. Writable over AHB while every engine is stopped (``STATUS``
+  bits 2:0 read 0), readable at any time.
 - Header memory: 32 slots of 128 bytes. Beat ``b`` of slot ``s`` is row
   ``16*s + b`` of both banks, low word in bank 0.
 - Register files: address ``{thread, register}``. x0 is never written.

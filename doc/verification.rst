@@ -257,8 +257,9 @@ than 50 MHz.
        stopped engines, and after the enable every header leaves exactly
        once, marked if its thread was parked across the reload or ingress
        took it after the stop. Then microcode writes right after the last
-       disable at six ``hclk`` phases with 0 to 3 idle cycles, and at a
-       200 MHz ``hclk`` (all OKAY), with one engine still running (ERROR,
+       disable at six ``hclk`` phases with 0 to 3 idle cycles (all OKAY),
+       twelve at a 200 MHz ``hclk`` with 0 to 5 idle cycles (OKAY at the
+       clock phases that this run uses), with one engine still running (ERROR,
        word kept), writes just before and after an enable (OKAY, then
        ERROR), seen in the keys of a beacon program, and the first write
        after ``hresetn``, ``rst_n`` and both at 60 ns.
