@@ -33,7 +33,7 @@ define bench_verdict
 	fi
 endef
 
-.PHONY: cases cases-check model-test sim-bench sim-run sim-bench-verilated xcheck
+.PHONY: cases cases-check model-test sim-bench sim-run sim-bench-verilated xcheck two-engine-sim
 
 # CASE FILES
 cases:
@@ -91,6 +91,19 @@ xcheck:
 	if [ $$rc -eq 0 ] && grep -qx 'XCHECK PASS' $(SIM_OUT)/xcheck.log; then echo "PASS xcheck"; \
 	else grep -m 3 'XCHECK FAIL' $(SIM_OUT)/xcheck.log || grep -m 3 'ERROR' $(SIM_OUT)/xcheck.log; \
 	  echo "FAIL xcheck, see $(SIM_OUT)/xcheck.log"; exit 1; fi
+
+# TWO-ENGINE BUILD
+# The bench of the build with N_ENGINES = 2, which the sign-off bench can't
+# hold beside the three-engine dut.
+TWO_ENGINE_OUT ?= $(SIM_OUT)/two_engine
+
+two-engine-sim:
+	@mkdir -p $(TWO_ENGINE_OUT)
+	@failed=0; name=two-engine; log=$(TWO_ENGINE_OUT)/run.log; \
+	$(SIM) sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --cache $(TWO_ENGINE_OUT)/cache tests/engines2/pec_engines2_tb.sv $(SIM_RTL) $(SIM_MODELS) --top pec_engines2_tb \
+	  > $$log 2>&1; rc=$$?; \
+	$(call bench_verdict,$$log); exit $$failed
 
 clean::
 	rm -rf $(SIM_OUT)
