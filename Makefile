@@ -107,8 +107,8 @@ clean::
 
 # CONTINUOUS INTEGRATION
 # Each check runs in its own make call, so one failure does not hide the others.
-CI_CHECKS = test-cells bench eco-bench ci-flow equiv test-equiv early scan-shift test-scan-shift pin-order test-pin-order \
-            rtl-points test-rtl-points
+CI_CHECKS = test-cells bench eco-bench two-engine-id test-two-engine-id ci-flow equiv test-equiv early scan-shift test-scan-shift \
+            pin-order test-pin-order rtl-points test-rtl-points
 
 ci:
 	@pass=0; fail=0; \
@@ -126,7 +126,7 @@ ci:
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS = check-floorplan scan-shift pin-order clock-report clock-spread ir-edges timing-figures views-readback \
              test-views-readback test-own-checks test-ir-edges xcheck eco-except-check test-eco-except density test-density \
-             views-pg-lvs rtl-points test-rtl-points density-windows test-density-windows
+             views-pg-lvs rtl-points test-rtl-points density-windows test-density-windows two-engine-id test-two-engine-id
 ECO_CHECK_SETTINGS = CHECKS_STAGE=eco CHECKS_DIR=build/eco/checks CHECKS_SIGNOFF=build/signoff/eco RTL_POINTS_DESIGN=eco/design.json \
                      SCAN_CHAIN_REPORT=build/layout/reports/eco_scan_chains.rpt
 ECO_OWN_CHECKS = scan-shift pin-order clock-report clock-spread ir-edges timing-figures eco-views-readback eco-equiv eco-xcheck \

@@ -466,7 +466,7 @@ AHB register map
    * - 0x1028
      - ``ID``
      - RO
-     - 0x50450113
+     - 0x50450113, with two engines 0x50450112
      - Block identifier. 31:16 0x5045, 15:8 major release, 7:4 minor
        release, 3:0 engine count. Release 1.0 reads 0x50450103.
 

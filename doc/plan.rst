@@ -712,8 +712,9 @@ the change does not touch.
 
 The frozen RTL and scripts stay as they are, and make rebuilds the 1.0
 database from them. ``eco/reload.patch`` holds the RTL, bench and model
-changes. Make applies it to a copy in ``build/eco/src`` and synthesizes that
-copy with the same script and cell list. The new netlist is the reference of
+changes. Make applies it to a copy in ``build/eco/src``, followed by the later
+patches of ``ECO_SOURCES`` (``flow/eco.mk``), and synthesizes that copy with
+the same script and cell list. The new netlist is the reference of
 the patch and of the equivalence checks.
 
 The RTL change makes the lock the OR of the engines' running bits, so its

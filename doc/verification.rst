@@ -156,7 +156,8 @@ The release 1.0 bench has the first eleven runs below. Release 1.1 patches it
 (``eco/reload.patch``, applied to ``build/eco/src``) to the new microcode
 rule, changes the identifier it expects to 0x50450113 and adds
 ``test=reload``, which alone changes the ``hclk`` phase and runs it faster
-than 50 MHz.
+than 50 MHz. The bench forms that identifier from its engine count
+(``eco/engine_count.patch``, applied after it).
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +315,17 @@ every ``clk`` and ``hclk`` edge after the resets it fails if ``ing_ready``,
 a scan output is unknown. With ``+noreset`` the resets never act and the
 check must fail.
 
+Two-engine build
+----------------
+
+The sign-off bench holds the design once, with its default of three engines.
+``tests/engines2/pec_engines2_tb.sv`` holds ``pec_cluster`` with
+``N_ENGINES`` = 2, applies both resets together for 60 ns, waits four cycles
+of each clock and reads ``ID``, which must complete OKAY with 0x50450112.
+``make two-engine-id`` runs it on the current sources, and
+``make test-two-engine-id`` runs it on release 1.1's sources, where it must
+fail with 0x50450113.
+
 Running
 -------
 
@@ -340,6 +352,8 @@ The simulator recipes are in ``tools/sim.mk`` (see ``tools/README.rst``).
        (``SIM_SEED``)
    * - ``make xcheck``
      - the four-state reset check
+   * - ``make two-engine-id``
+     - the two-engine build's ``ID`` on the current sources
 
 Sign-off runs the bench with ``signoff run signoff/pec_cluster.toml --only
 design,bench``, and coverage, mutants and the netlist runs in its function

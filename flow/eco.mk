@@ -1,12 +1,12 @@
 # FUNCTIONAL ECO
 # The released layout is rebuilt from the frozen sources, and the change
-# reaches it as a patch: eco/reload.patch is applied to a copy of the RTL,
-# bench and model in build/eco/src, whose synthesis is the reference for the
-# patch and for equivalence.
+# reaches it as patches on a copy of the RTL, bench and model in
+# build/eco/src, applied in release order. The synthesis of that copy is the
+# reference for the ECO and for equivalence.
 ECO_DIR       := build/eco
 ECO_SRC       := $(ECO_DIR)/src
 ECO_DESIGN    := eco/design.json
-ECO_SOURCES   := eco/reload.patch
+ECO_SOURCES   := eco/reload.patch eco/engine_count.patch
 ECO_RENEW     := eco/renew.txt
 ECO_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -17,7 +17,8 @@ ECO_CONFIG    := signoff/$(TOP)_eco.toml
 # Scan ports that only the layout drives, and the inputs held in the patch's comparison
 ECO_SCAN_OUTPUTS := $(foreach domain,core fab,$(foreach bit,0 1 2 3 4 5 6 7,scan_out_$(domain)[$(bit)]))
 
-.PHONY: eco-src eco-synth eco-patch eco-gds eco-views eco-views-readback eco-views-pg-lvs eco-xcheck eco-equiv eco-except eco-except-check test-eco-except
+.PHONY: eco-src eco-synth eco-patch eco-gds eco-views eco-views-readback eco-views-pg-lvs eco-xcheck eco-equiv eco-except eco-except-check test-eco-except \
+        two-engine-id test-two-engine-id
 
 eco-src: $(ECO_SRC)/.patched
 eco-synth: $(ECO_SYNTH_DIR)/banned.log
@@ -31,7 +32,9 @@ $(ECO_SRC)/.patched: $(ECO_DIR)/src.stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_SOURCES)
+	for source in $(ECO_SOURCES); do \
+	  patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$source || exit 1; \
+	done
 	touch $@
 
 $(ECO_RTL): $(ECO_SRC)/.patched ;
@@ -109,6 +112,29 @@ test-eco-except: $(LAYOUT_DIR)/eco_patch.odb
 # Four-state reset check of the changed RTL
 eco-xcheck: $(ECO_SRC)/.patched
 	$(MAKE) --no-print-directory xcheck SIM_RTL="$(ECO_RTL)" SIM_OUT=$(ECO_DIR)/bench
+
+# ID register of the two-engine build, on the current sources, and on
+# release 1.1's, which give bits 3:0 as 3 whatever the engine count
+ECO_SRC_RELOAD := $(ECO_DIR)/src_reload
+
+two-engine-id: $(ECO_SRC)/.patched
+	$(MAKE) --no-print-directory two-engine-sim SIM_RTL="$(ECO_RTL)" SIM_OUT=$(ECO_DIR)/bench
+
+$(ECO_SRC_RELOAD)/.patched: $(ECO_DIR)/src.stamp
+	rm -rf $(ECO_SRC_RELOAD)
+	mkdir -p $(ECO_SRC_RELOAD)
+	cp -r rtl tb model $(ECO_SRC_RELOAD)/
+	patch -d $(ECO_SRC_RELOAD) -p1 --quiet --no-backup-if-mismatch < eco/reload.patch
+	touch $@
+
+test-two-engine-id: $(ECO_SRC_RELOAD)/.patched
+	@if $(MAKE) --no-print-directory two-engine-sim SIM_RTL="$(ECO_RTL:$(ECO_SRC)/%=$(ECO_SRC_RELOAD)/%)" \
+	  SIM_OUT=$(ECO_DIR)/bench_reload > $(ECO_DIR)/test-two-engine-id.log 2>&1; then \
+	  echo "FAIL test-two-engine-id: the run passes on release 1.1's sources"; exit 1; fi
+	@grep -q 'BENCH FAIL.*50450113' $(ECO_DIR)/bench_reload/two_engine/run.log \
+	  || { echo "FAIL test-two-engine-id: the run on release 1.1's sources fails for another reason"; \
+	       tail -5 $(ECO_DIR)/test-two-engine-id.log; exit 1; }
+	@echo "PASS test-two-engine-id: the run fails on release 1.1's sources, which read 0x50450113"
 
 clean::
 	rm -rf $(ECO_DIR)

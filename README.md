@@ -185,7 +185,8 @@ outside the checkout.
 | `make synth` | Synthesis on the restricted cell list, with the banned-instance count |
 | `make place` | Floorplan, power grid, scan swap, global placement, scan stitching, legal placement |
 | `make gds` | Clock tree, routing, fill, final database and GDS of release 1.0 |
-| `make eco-src`, `make eco-synth` | The patched sources of release 1.1 and their synthesis |
+| `make eco-src`, `make eco-synth` | The patched sources and their synthesis |
+| `make two-engine-id` | Reads `ID` in the two-engine build of the patched sources; `make test-two-engine-id` runs it on release 1.1's sources, where it must fail |
 | `make eco-gds` | The two ECO rounds on release 1.0's routed database, GDS and picture |
 | `make eco-except` | Writes the frozen check's list of removed cells from the ECO's swept cells |
 | `make clock-gds` | The clock balance round on release 1.1's routed database, GDS and picture |
@@ -198,6 +199,7 @@ outside the checkout.
 | `make signoff` | Everything from a clean checkout to the three layouts and their views, the whole sign-off run of each and the project's own checks on all three |
 | `make release` | The sign-off run of release 1.2 with the release bars, on the same build |
 
-RTL freeze was declared at commit 0f79e45. The only later RTL change is
-release 1.1's, which stands in `eco/reload.patch` with its reason in its
-commit.
+RTL freeze was declared at commit 0f79e45. The later RTL changes stand in
+`eco/` as patches that make applies in order to a copy of the sources, each
+with its reason in its commit: `eco/reload.patch` (release 1.1) and
+`eco/engine_count.patch` (release 1.2.6).
