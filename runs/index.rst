@@ -538,3 +538,14 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r47_release_run.rst`
+   * - r48
+     - 10c0851
+     - ``ID`` of the two-engine build: the new two-engine bench fails on release 1.1's sources (0x50450113) and passes on the patched sources (0x50450112); the patched sources synthesize to release 1.1's netlist, byte for byte; ECO bench 16 of 16, mutants 29 of 30 and 20 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r48_two_engine_id.rst`
