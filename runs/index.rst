@@ -549,3 +549,25 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r48_two_engine_id.rst`
+   * - r49
+     - 10c0851
+     - ``make signoff`` from a clean checkout to the three layouts and their views, whole sign-off of each with the ECO and balanced layouts judged against the RTL of 1.2.6, own checks with the two-engine bench; all three SIGNOFF PASS, same DEFs and figures as r46, mutants 29 of 30 and 20 of 20 on each, own checks 51 of 51
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 137 added, 24 resized, 15 moved
+     - cells 361,614
+     - `r49_clean_make_signoff.rst`
+   * - r50
+     - 10c0851
+     - release run of 1.2.6 on the r49 build, SIGNOFF PASS
+     - +0.625
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 
+     - 
+     - `r50_release_run.rst`
