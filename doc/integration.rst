@@ -12,10 +12,12 @@ The layout handed over
 The layout to integrate is that of release 1.2: the routed database
 ``build/layout/eco_clock.def`` and its GDS, with the views that ``make
 clock-views`` writes to ``build/clock/views`` (see `Views`_). Releases 1.2.1
-and 1.2.2 added own checks and left this layout and its views as they were.
-Its function is release 1.1's: a microcode write is accepted whenever every
-engine is stopped (``STATUS`` bits 2:0 read 0), and ``ID`` reads 0x50450113
-(interface specification, sections AHB register map and Microcode reload).
+to 1.2.6 left this layout and its views as they were. Its function is release
+1.1's: a microcode write is accepted whenever every engine is stopped
+(``STATUS`` bits 2:0 read 0), and ``ID`` reads 0x50450113 (interface
+specification, sections AHB register map and Microcode reload). The RTL of
+release 1.2.6 reads 0x50450112 in the two-engine build, which no layout
+holds, and is proved equal to this layout.
 
 Releases 1.1 and 1.2 were made as ECO rounds on the routed database of
 release 1.0. Sign-off's frozen check held the ports, pin shapes, pin order

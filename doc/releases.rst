@@ -14,8 +14,8 @@ rebuilt the same way: clone the repository, check out the commit, run
      - Commit
      - Layouts that ``make signoff`` builds
      - Layout that ``make release`` judges
-   * - 1.2.5, 1.2.4, 1.2.3, 1.2.2, 1.2.1, 1.2
-     - d146d98, dc3f5c7, 2c7ebc8, 4503420, 2121d7c, 717994c
+   * - 1.2.6, 1.2.5, 1.2.4, 1.2.3, 1.2.2, 1.2.1, 1.2
+     - 10c0851, d146d98, dc3f5c7, 2c7ebc8, 4503420, 2121d7c, 717994c
      - 1.0, 1.1 and 1.2
      - 1.2 (``signoff/pec_cluster_clock.toml``)
    * - 1.1.2, 1.1.1, 1.1
@@ -26,6 +26,40 @@ rebuilt the same way: clone the repository, check out the commit, run
      - 283b9d0
      - 1.0
      - 1.0 (``signoff/pec_cluster.toml``)
+
+Release 1.2.6
+-------------
+
+Release 1.2.6 hands over the same layout and views as 1.2, with RTL in
+which ``ID`` bits 3:0 give the engine count in every build. ``pec_csr``
+returned the package constant ``CLUSTER_ID``, whose bits 3:0 were fixed at
+3, so the two-engine build read 0x50450113 instead of 0x50450112.
+``eco/engine_count.patch``, applied after ``eco/reload.patch``, fills those
+bits from ``N_ENGINES`` and mends the reference model and the bench in the
+same way. The three-engine value is unchanged, and the patched sources
+synthesize to release 1.1's netlist byte for byte (runs record r48).
+
+The sign-off bench holds the design once, with its default parameters, so
+the two-engine run is an own check: ``make two-engine-id`` reads ``ID`` in
+the build with two engines, and ``make test-two-engine-id`` shows it
+failing on release 1.1's sources. Both run in CI and in ``make signoff``.
+
+At 10c0851, ``make signoff`` (run r49) rebuilt the three layouts of r29 with
+the same DEFs and gave SIGNOFF PASS for each, with the ECO and balanced
+layouts judged against the new RTL by ``equiv`` and ``rtl``, ``[frozen]``
+and the record check passing, and mutants 29 of 30 and 20 of 20 on each
+bench; all 51 own checks passed and make ended with exit 0, in 150 minutes.
+The release run (r50) gave SIGNOFF PASS. The CI run of 10c0851 passed 15 of
+15 checks in 12 minutes.
+
+The interface specification now bounds the reload claim for a write right
+after the last disable at an ``hclk`` of twice the ``clk`` frequency, and
+states eight rules that a reader had to guess. The plan's microcode rule
+is release 1.1's.
+
+Closed: the two-engine build's ``ID`` counted an engine that is not there.
+The interface specification promised a reload outcome above twice the
+``clk`` frequency that the design does not give.
 
 Release 1.2.5
 -------------

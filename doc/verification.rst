@@ -370,4 +370,6 @@ Not checked
   only their sum.
 - Bank and fetch conflicts and their replays, except through throughput and
   through the results of the programs.
+- The two-engine build beyond its ``ID`` register. It is neither
+  synthesized nor laid out.
 - Scan shift, which has its own simulation.

@@ -18,17 +18,17 @@ L-shaped outline whose northeast notch holds the lookup block.
 The layout handed over is release 1.2's. Every figure is from run r29
 (`make signoff` from a clean checkout of the 1.2 commit), the sign-off
 command's report unless the row names an own check, with 1.1's figure from
-r18 where it moved. Runs r33, r37, r39, r42 and r46, the same at the
-1.2.1, 1.2.2, 1.2.3, 1.2.4 and 1.2.5 commits, rebuilt the same layouts and
-gave the same sign-off figures, with the record check holding them to `runs/signoff.csv`. Every SRAM path rests
+r18 where it moved. Runs r33, r37, r39, r42, r46 and r49, the same at the
+1.2.1, 1.2.2, 1.2.3, 1.2.4, 1.2.5 and 1.2.6 commits, rebuilt the same layouts
+and gave the same sign-off figures, with the record check holding them to `runs/signoff.csv`. Every SRAM path rests
 on the SRAMs' typical-only Liberty with a 10% derate, so those figures are
 estimates.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
 | Banned cells | 0 in every netlist | 0 in both syntheses and in every stage's netlist of all three layouts, the three ECO rounds included | r29 |
-| Function | RV32I+Zbb engines, crossbar, memories, lookup, AHB-Lite, and the reload rule | bench 16 of 16 items (12 runs), gate-level simulation 24 of 24 | r29 |
-| Equivalence | netlist equal to the resynthesized RTL and to the RTL | `equiv` and `rtl` pass; own proof of the balanced netlist against the changed RTL passes; the 15 points that `rtl` leaves to random cycles are proved against the RTL on every layout (own check) | r29, r42 |
+| Function | RV32I+Zbb engines, crossbar, memories, lookup, AHB-Lite, and the reload rule | bench 16 of 16 items (12 runs), gate-level simulation 24 of 24; `ID` of the two-engine build (own check) | r29, r49 |
+| Equivalence | netlist equal to the resynthesized RTL and to the RTL | `equiv` and `rtl` pass, against the RTL of 1.2.6; own proof of the balanced netlist against that RTL passes; the 15 points that `rtl` leaves to random cycles are proved against the RTL on every layout (own check) | r49 |
 | Frozen layout | ports, pins, pin order, outline, placement and logic of 1.1 | pass; 137 cells added, 0 removed, 24 resized, 15 moved (listed with their reason), 1,110 nets rerouted | r29 |
 | Throughput | one header every 24 cycles | 21.71 cycles per header | r29 |
 | Core clock, setup | 75 MHz at ss 1.60 V 100 C, 5% OCV, 0.4 ns | +0.625 ns (1.1: +0.441 ns, 1.0: +1.448 ns) | r29 |
@@ -41,7 +41,7 @@ estimates.
 | Static IR drop | 3% per rail, 5 mW per SRAM; the block's share 1% (plan) | 11.05 mV (0.61%) fed at the strap ends, own check; sign-off's `ir` with ideal met5 pins 0.044% | r29 |
 | Scan | 8 balanced chains per domain | `core` 793 to 794 flops, `fab` 12 to 13; shift simulation through all 16 chains passes | r29 |
 | DRC, LVS | no marker | pass (SRAMs as the kit's black boxes); the kit's density deck writes no marker on any layout, met1 at 20.0%; in 700 um windows no layer above 28.4% against the maximum of 60% (own checks) | r29, r37, r46 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 20 of 20 (1.2.4 and earlier: 19 of 20) | r46 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 20 of 20 (1.2.4 and earlier: 19 of 20) | r46, r49 |
 | Notch pin order | documented for the lookup block | unchanged, own check passes | r29 |
 | Hand-off views | GDS, LEF, timing model, netlist, constraints, cell-list script | `make clock-views`; read-back passes for every view at every corner, LEF routed in a top with no violation (own check); the netlist with supplies of every release matches an extraction of its GDS (own check) | r29, r33, r39 |
 
@@ -55,6 +55,7 @@ estimates.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
+| 1.2.6 | 10c0851 | Release 1.2's layout and views, unchanged, with RTL whose `ID` gives the engine count in the two-engine build, proved equal to the layout | SIGNOFF PASS, own checks 51 of 51 (runs r49, r50) |
 | 1.2.5 | d146d98 | Release 1.2's layout and views, unchanged, with a bench run at a 20 MHz fabric clock that catches a surviving mutant, and an own check of metal density in 700 um windows | SIGNOFF PASS, own checks 49 of 49 (runs r46, r47) |
 | 1.2.4 | dc3f5c7 | Release 1.2's layout and views, unchanged, with an own proof of the 15 compare points that sign-off's `rtl` check leaves to random cycles | SIGNOFF PASS, own checks 45 of 45 (runs r42, r43) |
 | 1.2.3 | 2c7ebc8 | Release 1.2's layout and views, unchanged, with the netlist with supplies compared against the GDS on the views of every release | SIGNOFF PASS, own checks 41 of 41 (runs r39, r40) |
@@ -77,19 +78,24 @@ project's own checks on all three, and `make release` judges 1.2. At 1.1,
 notes (`doc/releases.rst`) give each release's change, its runs and what it
 closed.
 
-At d146d98, `make signoff` from a clean checkout with an empty build folder
-(run r46) rebuilt the three layouts of r29 with the same DEFs and gave
-SIGNOFF PASS for each, with `[frozen]` and the record check passing; all 49
-own checks passed and make ended with exit 0, in 150 minutes. The release
-run (r47) gave SIGNOFF PASS. The commits after d146d98 change only the
-documents and the run records. The CI runs of d146d98 and of the
-declaration commit 59cc174 (`.ci/run` in an empty environment) passed 13 of
-13 checks in 12 and 10 minutes.
+At 10c0851, `make signoff` from a clean checkout with an empty build folder
+(run r49) rebuilt the three layouts of r29 with the same DEFs and gave
+SIGNOFF PASS for each, with `[frozen]` and the record check passing, and the
+ECO and balanced layouts proved against the RTL of 1.2.6; all 51 own checks
+passed and make ended with exit 0, in 150 minutes. The release run (r50)
+gave SIGNOFF PASS. The commits after 10c0851 change only the documents and
+the run records. The CI run of 10c0851 (`.ci/run` in an empty environment)
+passed 15 of 15 checks in 12 minutes.
 
 ## Closed
 
 The release notes (`doc/releases.rst`) give each item in full.
 
+- 1.2.6: `ID` bits 3:0 give the engine count in the two-engine build
+  (0x50450112), which read 3 before; the three-engine value and the layout
+  are unchanged. The interface specification no longer promises the reload
+  outcome of a write right after the last disable above twice the `clk`
+  frequency.
 - 1.2.5: mutant 106 of the bridge, which survived every draw since 1.0, is
   caught by transfers at a 20 MHz `hclk`; metal density is checked in the
   kit's 700 um windows for the maximum, and the minimum's shortfall is
@@ -181,7 +187,7 @@ outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Cell-list test, bench with coverage and mutants of both releases, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the proof of its 15 `data_s4` points against the RTL, the early sign-off run, and the failing-input tests of the own checks it runs. Prints `N passed, N failed`. |
+| `make ci` | The test command. Cell-list test, bench with coverage and mutants of both releases, the two-engine bench on the patched and on release 1.1's sources, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the proof of its 15 `data_s4` points against the RTL, the early sign-off run, and the failing-input tests of the own checks it runs. Prints `N passed, N failed`. |
 | `make synth` | Synthesis on the restricted cell list, with the banned-instance count |
 | `make place` | Floorplan, power grid, scan swap, global placement, scan stitching, legal placement |
 | `make gds` | Clock tree, routing, fill, final database and GDS of release 1.0 |
