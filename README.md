@@ -84,8 +84,9 @@ SIGNOFF PASS for each, with `[frozen]` and the record check passing, and the
 ECO and balanced layouts proved against the RTL of 1.2.6; all 51 own checks
 passed and make ended with exit 0, in 150 minutes. The release run (r50)
 gave SIGNOFF PASS. The commits after 10c0851 change only the documents and
-the run records. The CI run of 10c0851 (`.ci/run` in an empty environment)
-passed 15 of 15 checks in 12 minutes.
+the run records. The CI runs of 10c0851 and of the declaration commit
+0e7ad9d (`.ci/run` in an empty environment) passed 15 of 15 checks in 12
+and 11 minutes.
 
 ## Closed
 
