@@ -16,10 +16,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Their view gives a hold time of -0.056 ns on every input. A fast part may hold with the opposite
 # sign, so hold checks at their clock pins carry 0.112 ns on top of the clock's 0.05 ns.
-# An uncertainty on a pin takes the place of its clock's for both checks, so the pins also carry
-# the setup uncertainty of clk, which clocks every SRAM.
+# An uncertainty on a pin takes the place of its clock's for both checks, so the pins also carry a
+# setup uncertainty: 0.60 ns, the larger of the two clocks'. Only clk reaches these pins, whose own
+# 0.40 ns would do, but sign-off's SDC check holds an uncertainty on a pin to every clock's limit.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*" *] -filter "name =~ clk*"]
-set_clock_uncertainty -setup 0.40 $sram_clock_pins
+set_clock_uncertainty -setup 0.60 $sram_clock_pins
 set_clock_uncertainty -hold 0.162 $sram_clock_pins
 
 # SLEW LIMIT
