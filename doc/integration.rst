@@ -773,7 +773,13 @@ estimate:
 - The hold margin at the SRAM clock pins. Their view gives a hold time of
   -0.056 ns on every input, and a fast part may hold with the opposite sign,
   so hold checks there carry 0.162 ns of uncertainty, the clock's 0.05 ns
-  plus 0.112 ns (``constraints/electrical.sdc``).
+  plus 0.112 ns (``constraints/electrical.sdc``). The SDC sets it on the 20
+  SRAM clock pins together with a setup uncertainty of 0.60 ns, the larger
+  of the two clocks' (only ``clk``, with 0.40 ns, reaches these pins; the
+  larger value meets sign-off's SDC check, which holds a pin's uncertainty
+  to every clock's limit). An uncertainty on a pin takes the place of the
+  clock's, so a top that gives these pins a hold value alone checks setup
+  at the SRAM inputs with none.
 - The slew on the SRAM address and mask pins (208 pins), which is held to
   the design's limit of 0.75 ns in place of the 0.04 ns of their view.
 - The SRAM power of 5 mW per macro (``[power]`` of

@@ -271,17 +271,23 @@ ports, at 4.7 ns on both sides, leave 8.2 ns. No input reaches an output
 combinationally, because two budgets of 4.7 to 6.0 ns leave too little of
 13.3 ns.
 
-SRAM hold margin. The SRAM views give a hold time of -0.056 ns on every
-input at their only corner, typical. A slow or fast part may need a hold time
-of the same size with the opposite sign, +0.056 ns, so a path that just meets
-the typical view can miss by 0.112 ns. Hold checks at the SRAMs' clock pins
-therefore carry 0.112 ns on top of the clock's 0.05 ns uncertainty, 0.162 ns in
-all (``constraints/electrical.sdc``), and hold repair works to that at the fast
-corner. The worst such path in run r09 holds with +0.156 ns beyond the 0.162 ns
-(``u_bridge.cmd_wdata[2]`` to microcode bank 1's ``din0[2]`` at ff_n40C_1v95).
-The macros' read data come after the falling edge, so paths from SRAM outputs
-hold with about half a period to spare (+6.85 ns). These figures rest on
-typical-only SRAM models and are estimates.
+SRAM hold margin. The SRAM views give a hold time of -0.056 ns on every input
+at their only corner, typical. A slow or fast part may need a hold time of the
+same size with the opposite sign, +0.056 ns, so a path that just meets the
+typical view can miss by 0.112 ns. Hold checks at the SRAMs' clock pins
+therefore carry 0.112 ns on top of the clock's 0.05 ns uncertainty, 0.162 ns
+in all (``constraints/electrical.sdc``), and hold repair works to that at the
+fast corner. The worst such path in run r09 holds with +0.156 ns beyond the
+0.162 ns (``u_bridge.cmd_wdata[2]`` to microcode bank 1's ``din0[2]`` at
+ff_n40C_1v95). An uncertainty set on a pin takes the place of its clock's for
+the paths that end there, so the same pins also carry a setup uncertainty, in
+a command of its own: 0.60 ns, the larger of the two clocks' setup
+uncertainties. Only ``clk`` reaches the SRAM clock pins, but sign-off's SDC
+check holds an uncertainty on a pin to the limit of every clock, so setup at
+the SRAM inputs carries 0.20 ns more than ``clk``'s 0.40 ns. The macros' read
+data come after the falling edge, so paths from SRAM outputs hold with about
+half a period to spare (+6.85 ns). These figures rest on typical-only SRAM
+models and are estimates.
 
 Throughput. The cluster must take one header every 24 cycles, which covers
 two gigabit ports at 64-byte frames. With 24 threads each thread has
