@@ -496,6 +496,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 read_constraints
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# Setup repair sizes loads up without looking again at their drivers, which
+# can leave a small driver over the slew limit. A second design repair mends
+# those, and setup repair then takes back what its buffers cost.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+read_constraints
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # HOLD BUFFERS
