@@ -9,26 +9,33 @@ each pair of gigabit ports.
 The layout handed over
 ----------------------
 
-The layout to integrate is that of release 1.2: the routed database
+The layout to integrate is that of release 1.2.7: the routed database
 ``build/layout/eco_clock.def`` and its GDS, with the views that ``make
 clock-views`` writes to ``build/clock/views`` (see `Views`_). Releases 1.2.1
-to 1.2.6 left this layout and its views as they were. Its function is release
-1.1's: a microcode write is accepted whenever every engine is stopped
-(``STATUS`` bits 2:0 read 0), and ``ID`` reads 0x50450113 (interface
-specification, sections AHB register map and Microcode reload). The RTL of
-release 1.2.6 reads 0x50450112 in the two-engine build, which no layout
-holds, and is proved equal to this layout.
+to 1.2.6 left release 1.2's layout and views as they were. Release 1.2.7
+gives the 20 SRAM clock pins a setup uncertainty of 0.60 ns beside their hold
+uncertainty (see `Estimates resting on the SRAM views`_). Synthesis of the
+same RTL under that constraint wrote a new netlist, and release 1.2.7's
+layout was rebuilt from it by the flows of release 1.0, the ECO of 1.1 and
+the clock balance of 1.2. Its pins, outline and supply grid are unchanged,
+because the ``PINS``, ``DIEAREA`` and ``SPECIALNETS`` sections of its DEF are
+byte-identical to release 1.2's. Its function is release 1.1's: a microcode
+write is accepted whenever every engine is stopped (``STATUS`` bits 2:0 read
+0), and ``ID`` reads 0x50450113 (interface specification, sections AHB
+register map and Microcode reload). The RTL of release 1.2.6 onward reads
+0x50450112 in the two-engine build, which no layout holds, and is proved
+equal to this layout.
 
 Releases 1.1 and 1.2 were made as ECO rounds on the routed database of
 release 1.0. Sign-off's frozen check held the ports, pin shapes, pin order
-and outline to those of release 1.0 (runs r18 and r29), and the rounds left
-the supply grid as it was: the ``SPECIALNETS`` sections of the three routed
-DEFs are equal. The tables of the outline, pins, supplies and routing rules
-therefore give the release 1.0 layout of sign-off run r09 and hold for every
-release. The other measured figures are release 1.2's, from its sign-off run
-r29 and the own checks of the same build; runs r33, r37 and r39 rebuilt the
-same layout and gave the same figures. Each table names its source. `Earlier releases`_
-gives the figures that the ECO rounds moved. Coordinates are in um from the
+and outline to those of release 1.0 (runs r18, r29 and r53), and the rounds
+left the supply grid as it was: the ``SPECIALNETS`` sections of the three
+routed DEFs are equal. The tables of the outline, pins, supplies and routing
+rules therefore give the release 1.0 layout of sign-off run r09 and hold for
+every release. The other measured figures are release 1.2.7's, from its
+sign-off run r53 and the own checks of the same build. Each table names its
+source. `Earlier releases`_ gives the figures that the ECO rounds and the
+rebuild moved, release 1.2's among them. Coordinates are in um from the
 cluster's origin, in its own orientation.
 
 Outline
@@ -224,7 +231,7 @@ other 2.0% (36 mV). The own check ``make ir-edges`` measures the block's part
 with the sources of the table above: the west end of every strap and the east
 end of the 90 straps below the notch.
 
-.. list-table:: Static IR drop fed at the strap ends, ``make ir-edges`` on the release 1.2 layout (r29)
+.. list-table:: Static IR drop fed at the strap ends, ``make ir-edges`` on the release 1.2.7 layout (r53)
    :header-rows: 1
 
    * - Rail
@@ -232,25 +239,26 @@ end of the 90 straps below the notch.
      - Share
      - Worst point
    * - ``VPWR``
-     - 10.86 mV (0.60%)
+     - 10.94 mV (0.61%)
      - 18 mV (1.0%)
-     - supply pin of header bank 1
+     - supply pin of microcode bank 0
    * - ``VGND``
-     - 11.05 mV (0.61%)
+     - 11.14 mV (0.62%)
      - 18 mV (1.0%)
      - supply pin of microcode bank 0
 
 The worst standard cell drops 7.3 mV on ``VPWR`` and 7.2 mV on ``VGND``.
 The power is the workload's at tt_025C_1v80 from the sign-off run of the
-layout, plus 5 mW for each SRAM, 117.3 mW in all. The layouts of releases
-1.0 and 1.1 gave 10.83 and 10.85 mV on ``VPWR`` and 10.99 and 11.03 mV on
-``VGND`` (runs r11 and r18).
+layout, plus 5 mW for each SRAM, 117.9 mW in all (r53). The layouts of
+releases 1.0, 1.1 and 1.2 gave 10.83, 10.85 and 10.86 mV on ``VPWR`` and
+10.99, 11.03 and 11.05 mV on ``VGND`` (runs r11, r18 and r29).
 
 Sign-off's ``ir`` check assumes an ideal supply over every met5 pin shape,
 so each strap sits at its supply over its whole length. On that assumption it
-reads 0.791 mV (0.044%) on both rails of every layout (runs r11, r18 and
-r29).
-That figure leaves out the drop along the straps and is not the block's share.
+reads 0.789 mV on ``VPWR`` and 0.791 mV on ``VGND`` (0.044%) on the release
+1.2.7 layout (r53), and 0.791 mV on both rails of the layouts of releases
+1.0, 1.1 and 1.2 (runs r11, r18 and r29). That figure leaves out the drop
+along the straps and is not the block's share.
 
 The top must therefore feed every strap at its end on the outline with at
 most 2.0% of drop from its own supply, and must include the straps from
@@ -287,7 +295,7 @@ the clocks (interface, section Clocks and resets).
      - 0.60 / 0.05 ns
 
 The table below gives the clock arrival from each clock port at the
-registers of release 1.2, with propagated clocks. The port budgets count
+registers of release 1.2.7, with propagated clocks. The port budgets count
 from the arrival at the reference register (see `Constraints`_), which
 sign-off picks near the mean over the clock's registers. Its figures are the
 ``reference`` rows of ``build/signoff/clock/timing/func/<corner>/sta.tsv``,
@@ -297,49 +305,54 @@ ports. Their spread comes from ``make clock-report`` on the same layout
 (``build/clock/checks/clock/clock_report.txt``), which times it with the
 flow's own parasitics at the slow and fast corners only.
 
-.. list-table:: Clock arrival at the registers of release 1.2 (ns)
+.. list-table:: Clock arrival at the registers of release 1.2.7 (ns)
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Reference register, sign-off r29
-     - Mean of all registers, sign-off r29
-     - Port registers, min / mean / max, clock report of r29
+     - Reference register, sign-off r53
+     - Mean of all registers, sign-off r53
+     - Port registers, min / mean / max, clock report of r53
    * - ``clk``
      - ss_100C_1v60
-     - 4.174
-     - 4.174
-     - 4.069 / 4.169 / 4.265
+     - 4.283
+     - 4.283
+     - 4.156 / 4.236 / 4.326
    * - ``clk``
      - tt_025C_1v80
-     - 2.292
-     - 2.292
+     - 2.365
+     - 2.365
      - not read
    * - ``clk``
      - ff_n40C_1v95
-     - 1.523
-     - 1.523
-     - 1.453 / 1.492 / 1.560
+     - 1.577
+     - 1.577
+     - 1.524 / 1.544 / 1.581
    * - ``hclk``
      - ss_100C_1v60
-     - 1.092
-     - 1.084
-     - 0.975 / 1.101 / 1.127
+     - 1.340
+     - 1.341
+     - 1.338 / 1.350 / 1.369
    * - ``hclk``
      - tt_025C_1v80
-     - 0.591
-     - 0.589
+     - 0.729
+     - 0.730
      - not read
    * - ``hclk``
      - ff_n40C_1v95
-     - 0.394
-     - 0.393
-     - 0.357 / 0.394 / 0.404
+     - 0.486
+     - 0.488
+     - 0.477 / 0.485 / 0.499
 
-The clock report counts 454 port registers on ``clk`` and 82 on ``hclk``, and
-leaves out ``rst_n``, ``hresetn`` and the scan ports. The ``hclk`` figures
-equal those of release 1.0 (run r09). The ``clk`` figures of release 1.0
-were 4.163, 2.284 and 1.516 ns at the reference register (run r09).
+The clock report counts 454 port registers on ``clk`` and 82 on ``hclk``
+(r53), and leaves out ``rst_n``, ``hresetn`` and the scan ports. On the
+release 1.0 layout of the same run the reference registers' arrivals are
+4.277, 2.362 and 1.574 ns on ``clk`` and 1.339, 0.729 and 0.485 ns on
+``hclk`` (r53). From release 1.2 to release 1.2.7 the reference arrival
+rose by 54 to 109 ps on ``clk`` and by 92 to 248 ps on ``hclk``, so a top
+that was timed against release 1.2's clock latency must take the figures of
+this table. `Earlier releases`_ gives release 1.2's arrivals and those of
+release 1.0 as first handed over.
 
 Port budgets
 ------------
@@ -599,7 +612,7 @@ Routing over and around the block
 ---------------------------------
 
 The block routes its signals on met1 to met4 and has no signal wire on met5
-(r09). met5 carries only the supply straps. The LEF obstructs li1 and met1 to
+(r53). met5 carries only the supply straps. The LEF obstructs li1 and met1 to
 met5 over the whole L, and leaves only the pin shapes free.
 
 - The top must route no signal over the L. The block's parasitics and timing
@@ -610,7 +623,7 @@ met5 over the whole L, and leaves only the pin shapes free.
 - Signal pins lie on met3 on the vertical edges and on met2 on the horizontal
   edges, 1 um deep. The top connects to them from outside the outline.
 - The block's router takes the outside of the L as an obstruction and marks
-  each of the 109 notch pins, whose shapes end on the outline, as a short
+  each of the 109 notch pins (r53), whose shapes end on the outline, as a short
   with it, a strip 2 nm wide. Sign-off's DRC marks none of them. The
   finishing and ECO stages list them apart without counting them
   (``build/layout/reports/final.rpt``, ``eco.rpt`` and ``eco_clock.rpt``).
@@ -622,9 +635,10 @@ Metal density
 
 The block carries no metal fill. The kit's density deck for KLayout bounds
 each layer's density over the whole outline, to at most 60% on li1 to met4
-and 76% on met5, and passes on the layouts of releases 1.0, 1.1 and 1.2
-(``make density``, runs record r36). The densities of release 1.2 over the
-L outline, SRAMs included:
+and 76% on met5. It passed on the layouts of releases 1.0, 1.1 and 1.2
+(``make density``, runs record r36) and passes on the three layouts rebuilt
+for release 1.2.7 (r53). The densities of release 1.2.7 over the L outline,
+SRAMs included (r53):
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +652,7 @@ L outline, SRAMs included:
      - met5
    * - Density
      - 13.7%
-     - 20.0%
+     - 20.1%
      - 10.3%
      - 6.2%
      - 6.6%
@@ -647,9 +661,9 @@ L outline, SRAMs included:
 The kit's Magic script ``check_density.py`` sets the same maxima and also
 minima (35% on li1 to met4, 45% on met5) in 700 um windows stepped by
 70 um. ``make density-windows`` measures the 512 windows that lie wholly
-inside the L (runs record r45). The densest is met1 at 28.4%, so no window
+inside the L. On release 1.2.7 the densest is met1 at 28.5%, so no window
 comes near a maximum. The block alone reaches the minimum in no window, and
-on release 1.2 its lowest windows are:
+its lowest and highest windows are (r53):
 
 .. list-table::
    :header-rows: 1
@@ -662,66 +676,69 @@ on release 1.2 its lowest windows are:
      - met4
      - met5
    * - Lowest window
-     - 9.6%
-     - 16.2%
-     - 3.7%
-     - 1.7%
-     - 4.1%
+     - 9.5%
+     - 16.3%
+     - 3.6%
+     - 1.8%
+     - 4.2%
      - 11.6%
    * - Highest window
      - 23.3%
-     - 28.4%
-     - 19.4%
-     - 18.3%
-     - 12.7%
+     - 28.5%
+     - 19.3%
+     - 18.4%
+     - 12.8%
      - 11.9%
 
 The fill that reaches the minima over the block must be added on the chip's
-merged GDS, since the LEF obstructs every layer over the L. The block's parasitics and timing hold no
-fill, so the chip's fill adds capacitance that the block's slack must
-cover (+0.625 ns at ss).
+merged GDS, since the LEF obstructs every layer over the L. The block's
+parasitics and timing hold no fill, so the chip's fill adds capacitance that
+the block's slack must cover (+0.686 ns at ss, r53).
 
 Power on the workload
 ---------------------
 
-Sign-off run r29 measured the power of the workload test (``test=workload``)
-on the release 1.2 layout in the functional mode at tt_025C_1v80, with
+Sign-off run r53 measured the power of the workload test (``test=workload``)
+on the release 1.2.7 layout in the functional mode at tt_025C_1v80, with
 ``clk`` at 13.334 ns and ``hclk`` at 20 ns. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power on the workload, ``power`` check of run r29
+.. list-table:: Power on the workload, ``power`` check of run r53
    :header-rows: 1
 
    * - Group
      - Power (mW)
    * - clock network
-     - 9.61
+     - 9.88
    * - sequential cells
-     - 7.53
+     - 7.54
    * - combinational cells
-     - 16.06
+     - 16.33
    * - SRAM macros, ten
-     - 84.11
+     - 84.12
    * - total
-     - 117.31
+     - 117.86
 
-Leakage is 0.13 mW of the total. The SRAM figure holds 34.1 mW of the macros'
-Liberty power on the workload, from ``build/signoff/clock/power/instances.tsv``,
-and the 5 mW per macro that sign-off adds. Release 1.0 drew 116.43 mW (run
-r09), with 9.27 mW in the clock network and 15.51 mW in combinational
-cells.
+Leakage is 0.13 mW of the total. The SRAM figure holds 34.1 mW of the
+macros' Liberty power on the workload, from
+``build/signoff/clock/power/instances.tsv``, and the 5 mW per macro that
+sign-off adds (r53). Release 1.0 drew 116.43 mW (run r09), with 9.27 mW in
+the clock network and 15.51 mW in combinational cells, and release 1.2 drew
+117.31 mW (run r29).
 
 Scan
 ----
 
 The block has full scan with eight chains in each clock domain. The flops
 are stitched by location after the first global placement, so the order of
-each chain changes with every new layout; the ECO rounds kept the chains of
+each chain changes with every new layout. The ECO rounds kept the chains of
 release 1.0 and took one register out of ``core2``. The chains of release
-1.2 are listed in ``build/layout/reports/eco_clock_scan_chains.rpt``, and
-test patterns must be made from that layout's netlist.
+1.2.7 are listed in ``build/layout/reports/eco_clock_scan_chains.rpt``, and
+test patterns must be made from that layout's netlist. The rebuild placed the
+flops anew, so the chain order differs from release 1.2's and patterns made
+for release 1.2 do not fit.
 
-.. list-table:: Scan chains, release 1.2 layout (r29)
+.. list-table:: Scan chains, release 1.2.7 layout (r53)
    :header-rows: 1
 
    * - Chains
@@ -752,10 +769,11 @@ tester as follows:
 - ``clk`` and ``hclk`` run at 40 ns.
 
 The reset synchronizer stages are on no chain. In the shift mode only the
-chains are timed, and sign-off run r29 found a worst setup slack of 8.923 ns
+chains are timed, and sign-off run r53 found a worst setup slack of 8.931 ns
 at ss_100C_1v60. The simulation that shifts random patterns through all 16
 chains of the netlist (``make scan-shift``) passed on the layouts of
-releases 1.0, 1.1 and 1.2 (runs r11, r18 and r29). In release 1.0
+releases 1.0, 1.1 and 1.2 (runs r11, r18 and r29) and on the three layouts
+rebuilt for release 1.2.7 (r53). In release 1.0
 ``core2`` held 794 flops, before the ECO of 1.1 took the microcode lock
 register out of it; its chains are listed in
 ``build/layout/reports/scan_chains.rpt``.
@@ -783,8 +801,8 @@ estimate:
 - The slew on the SRAM address and mask pins (208 pins), which is held to
   the design's limit of 0.75 ns in place of the 0.04 ns of their view.
 - The SRAM power of 5 mW per macro (``[power]`` of
-  ``signoff/pec_cluster.limits.toml``), 50 mW of the 84.11 mW above, and with
-  it the workload power and the IR drop.
+  ``signoff/pec_cluster.limits.toml``), 50 mW of the 84.12 mW above (r53),
+  and with it the workload power and the IR drop.
 
 Sign-off's DRC and LVS took the SRAMs as the kit's black boxes in every
 run.
@@ -793,7 +811,7 @@ Density is checked by an own check (see `Metal density`_).
 Views
 -----
 
-``make clock-views`` writes the hand-off views of the release 1.2 layout
+``make clock-views`` writes the hand-off views of the release 1.2.7 layout
 under ``build/clock/views``. ``make views`` writes those of release 1.0 under
 ``build/views``, and ``make eco-views`` those of release 1.1 under
 ``build/eco/views``. They are built, never committed, and a new layout needs
@@ -830,21 +848,23 @@ top.
 Each output has two clock-to-output groups from its clock. The one with
 ``sdf_cond`` holds the early time and the plain one the late time, so a timer
 takes the first for hold and the second for setup. The writer's late groups
-lay up to 10.8 ps above the timer's own arrivals at ss, so the same session
-times every output again and its clock-to-output tables are rewritten with
-the timer's arrivals, the worst in the late group and the best in the early
-one. The new tables have 7 clock transitions and up to 11 loads, more points
-than the writer kept, so that interpolation at the top stays within 2 ps of
-the netlist. The input arcs and the output transition tables are the
-writer's.
+lay up to 10.9 ps above the timer's own arrivals at ss (r53), and up to
+10.8 ps in the views built before release 1.2.7. The same session therefore
+times every output again and rewrites its clock-to-output tables with the
+timer's arrivals, the worst in the late group and the best in the early one.
+The new tables have 7 clock transitions at ss and 9 at tt and ff, and up to
+11 loads (r53). These are more points than the writer kept, so that
+interpolation at the top stays within 2 ps of the netlist. The input arcs
+and the output transition tables are the writer's.
 
 The timing models carry no on-chip variation. The top must time them with
 propagated clocks and apply its own derates to them as to any cell (5% on cell
 and net delays, as ``constraints/electrical.sdc`` sets for the block). With an
 ideal clock the timer takes the model's clock tree delay off every arc. In the
-slow model of release 1.2 that delay on ``clk`` is 3.75 ns (minimum) to
-4.22 ns (maximum) for a sharp rising edge; in that of release 1.0 it was 3.72
-to 4.23 ns.
+slow model of release 1.2.7 that delay on ``clk`` is 3.94 ns (minimum) to
+4.33 ns (maximum) for a sharp rising edge (r53). The slow models of release
+1.2 and of release 1.0 as first handed over gave 3.75 to 4.22 ns and 3.72 to
+4.23 ns.
 
 The parasitics are extracted from the routed DEF by OpenROAD's extractor with
 sign-off's rules, maximum RC at ss, nominal at tt and minimum at ff
@@ -862,18 +882,20 @@ counts them. ``pec_cluster.pg.v`` holds every instance of the GDS with its
 supply pins. ``VPWR`` and ``VGND`` are ports, and the SRAMs' ``vccd1`` and
 ``vssd1`` are connected to them.
 
-``make clock-views-pg-lvs`` compares release 1.2's ``pec_cluster.pg.v`` with
+``make clock-views-pg-lvs`` compares release 1.2.7's ``pec_cluster.pg.v`` with
 an extraction of its GDS, as the chip's LVS will: Magic extracts the GDS with
 the SRAMs as the kit's abstract views, and Netgen compares it with the
 netlist, whose standard cells are the kit's SPICE subcircuits and whose SRAMs
-are black boxes on both sides. The circuits match uniquely, with 28,453
-instances and 29,244 nets at the top (runs record r32). Netgen can merge
-distinct escaped names, so the comparison reads a copy of the netlist whose
-escaped names are plain; a chip LVS with Netgen needs the same. ``make
-signoff`` runs the comparison on the views of every release: ``make
-views-pg-lvs`` on release 1.0's and ``make eco-views-pg-lvs`` on release
-1.1's, whose circuits also match uniquely, with 27,700 and 28,316 instances
-and 28,493 and 29,107 nets at the top (runs record r39).
+are black boxes on both sides. The circuits match uniquely, with 28,727
+instances and 29,499 nets at the top (r53). Netgen can merge distinct escaped
+names, so the comparison reads a copy of the netlist whose escaped names are
+plain. A chip LVS with Netgen needs the same. ``make signoff`` runs the
+comparison on the views of every release: ``make views-pg-lvs`` on release
+1.0's and ``make eco-views-pg-lvs`` on release 1.1's. On the layouts rebuilt
+for release 1.2.7 their circuits also match uniquely, with 27,806 and 28,627
+instances and 28,582 and 29,399 nets at the top (r53). The layouts of
+releases 1.0 and 1.1 as first handed over gave 27,700 and 28,316 instances
+and 28,493 and 29,107 nets (runs record r39).
 
 Constraints
 ~~~~~~~~~~~
@@ -918,8 +940,10 @@ from ``build/signoff/full/report.json``, or from the file that
 - The router places the LEF at (99.82, 100.64) um in a top that is 100 um
   larger on every side, gives the top a pin for each port and routes the
   375 nets on met1 to met4. Every net must be routed and join one pin of
-  the block and one of the top, with no violation left. The router adds two
-  antenna diodes on the top's long nets, from the LEF's antenna figures.
+  the block and one of the top, with no violation left. The router adds
+  antenna diodes on the top's long nets, from the LEF's antenna figures,
+  three with the views of r53 and two with those built before release
+  1.2.7.
 - OpenSTA times the timing netlist with each corner's SPEF, SDC and the kit's
   Liberty, with sign-off's port drivers added. The worst setup and hold slack
   of each mode and corner must lie within 5 ps of sign-off's.
@@ -930,10 +954,12 @@ from ``build/signoff/full/report.json``, or from the file that
   below. The 16 scan outputs (0 in ``func``), the unread AHB inputs and
   ``scan_en`` (case analysis) have no arc and are listed with that reason,
   and the hold check of ``rst_n`` is a false path in both.
-- In run r24 the output arcs of both layouts' models lay within 1.7 ps of
-  the netlist at ss, 0.6 ps at tt and 0.2 ps at ff, and every arc within
-  2.1 ps. Before the tables were re-timed, 15 ``egr_data`` outputs were up
-  to 10.53 ps late at ss (runs records r20 and r24).
+- In r53 the output arcs of release 1.2.7's models lay within 1.1 ps of
+  the netlist at ss, 0.4 ps at tt and 0.2 ps at ff, and every arc within
+  1.4 ps. In run r24 the models of the two layouts of that time gave 1.7,
+  0.6 and 0.2 ps, and 2.1 ps for every arc. Before the tables were
+  re-timed, 15 ``egr_data`` outputs were up to 10.53 ps late at ss (runs
+  records r20 and r24).
 - The netlists, the GDS and the cell list copies are checked for what the
   tables above say.
 
@@ -948,10 +974,12 @@ passes only if each of them fails.
 Earlier releases
 ----------------
 
-Release 1.0 is the block as first handed over, with the layout of
-``build/layout/final.def`` and the views that ``make views`` writes to
+Release 1.0 is the block as first handed over. Its flow writes the layout
+``build/layout/final.def``, and ``make views`` writes its views to
 ``build/views``. The sections below give what each ECO round changed and
 the figures that it moved, each from the whole sign-off run of its layout.
+The last gives the rebuild of release 1.2.7 and the figures of release 1.2
+that it replaced.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -1008,9 +1036,11 @@ Release 1.2
 
 Release 1.2 balances the clock tree of release 1.1 as a third ECO round and
 changes nothing else: the RTL, the function and the registers are release
-1.1's. Its routed layout is ``build/layout/eco_clock.def`` and
-``eco_clock.gds``, and its views are written to ``build/clock/views``. The
-method and its limits are in the plan, section Release 1.2 clock balance.
+1.1's. Its routed layout was ``build/layout/eco_clock.def`` and
+``eco_clock.gds``, with its views in ``build/clock/views``, the files that
+now hold release 1.2.7's. The method and its limits are in the plan,
+section Release 1.2 clock balance. Runs r33, r37, r39, r46 and r49 rebuilt
+the same layout and gave the same figures.
 
 Sign-off's frozen check held the ports, pin shapes, pin order, outline, logic
 and the placement of every release 1.1 cell to those of release 1.1, except
@@ -1055,6 +1085,131 @@ whose timing moved.
      - 10.86 / 11.05 mV
 
 The port budgets count from the reference register's arrival, which moved
-by 10 to 15 ps on ``clk``, so an integrator who timed release 1.1 against
-its clock latency should take release 1.2's figures of `Clocks`_.
-``hclk`` did not change. The scan chains kept their flops and order.
+by 10 to 15 ps on ``clk``. ``hclk`` did not change, and its figures equal
+those of release 1.0 as first handed over (run r09), whose ``clk`` reference
+register arrived at 4.163, 2.284 and 1.516 ns. The scan chains kept their
+flops and order.
+
+Release 1.2.7
+~~~~~~~~~~~~~
+
+Release 1.2.7 changes the constraints and leaves the RTL as it was. Up to
+release 1.2.6 the SRAM clock pins carried a hold uncertainty alone, which
+took the place of the clock's uncertainty and left setup at the SRAM inputs
+with none. Release 1.2.7 adds the setup uncertainty of `Estimates resting on
+the SRAM views`_. Synthesis reads the constraints, so it wrote a new netlist,
+and the layouts of release 1.0's flow, of the ECO of 1.1 and of the clock
+balance of 1.2 were all rebuilt from it in run r53. Each is written to the
+same files as before, and the balanced one is the layout handed over.
+
+Sign-off's frozen check held the ports, pin shapes, pin order, outline, logic
+and the placement of every cell of the rebuilt 1.1 layout, except one clock
+gate and five tree buffers that the balance resized and moved (r53). The ECO
+round added 1,379 cells and removed 562. The balance added 13 delay buffers
+and resized 13 tree cells, and repair added 87 cells (r53).
+
+.. list-table:: Figures of the three layouts rebuilt for release 1.2.7 (r53)
+   :header-rows: 1
+
+   * - Figure
+     - Flow of release 1.0
+     - ECO of 1.1
+     - Release 1.2.7
+   * - setup slack, ``clk`` in ``func`` at ss
+     - +1.204 ns
+     - +0.433 ns
+     - +0.686 ns
+   * - hold slack at ff
+     - +0.073 ns
+     - +0.072 ns
+     - +0.072 ns
+   * - clock skew, ``clk`` at ss (flop spread)
+     - 0.401 ns
+     - 0.402 ns
+     - 0.325 ns
+   * - port skew
+     - 0.191 ns
+     - 0.195 ns
+     - 0.176 ns
+   * - clock arrival at the reference register of ``clk``, and its mean over
+       the registers, ss / tt / ff
+     - 4.277 / 2.362 / 1.574 ns
+     - 4.280 / 2.363 / 1.575 ns
+     - 4.283 / 2.365 / 1.577 ns
+   * - power on the workload, typical
+     - 117.14 mW
+     - 117.71 mW
+     - 117.86 mW
+   * - cell area
+     - 359,295 um2
+     - 363,357 um2
+     - 364,024 um2
+   * - wire length
+     - 2.576 m
+     - 2.615 m
+     - 2.616 m
+   * - scan chain ``core2``
+     - 794 flops
+     - 793 flops
+     - 793 flops
+   * - static IR drop fed at the strap ends (own check)
+     - 10.89 / 11.09 mV
+     - 10.93 / 11.13 mV
+     - 10.94 / 11.14 mV
+
+The release 1.2 column of the table in `Release 1.2`_ holds that release's
+values of these figures. The table below gives release 1.2's values of the
+other figures that the rebuild replaced.
+
+.. list-table:: Other figures of release 1.2 that release 1.2.7 replaced
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r29 unless named)
+     - Release 1.2.7 (r53)
+   * - clock arrival at the reference register of ``hclk``, ss / tt / ff
+     - 1.092 / 0.591 / 0.394 ns
+     - 1.340 / 0.729 / 0.486 ns
+   * - mean clock arrival over the ``hclk`` registers, ss / tt / ff
+     - 1.084 / 0.589 / 0.393 ns
+     - 1.341 / 0.730 / 0.488 ns
+   * - port registers of ``clk`` at ss, min / mean / max (clock report)
+     - 4.069 / 4.169 / 4.265 ns
+     - 4.156 / 4.236 / 4.326 ns
+   * - port registers of ``clk`` at ff, min / mean / max (clock report)
+     - 1.453 / 1.492 / 1.560 ns
+     - 1.524 / 1.544 / 1.581 ns
+   * - port registers of ``hclk`` at ss, min / mean / max (clock report)
+     - 0.975 / 1.101 / 1.127 ns
+     - 1.338 / 1.350 / 1.369 ns
+   * - port registers of ``hclk`` at ff, min / mean / max (clock report)
+     - 0.357 / 0.394 / 0.404 ns
+     - 0.477 / 0.485 / 0.499 ns
+   * - setup slack in ``shift`` at ss
+     - +8.923 ns
+     - +8.931 ns
+   * - power on the workload in the clock network, sequential cells,
+       combinational cells and SRAM macros
+     - 9.61 / 7.53 / 16.06 / 84.11 mW
+     - 9.88 / 7.54 / 16.33 / 84.12 mW
+   * - worst point of the ``VPWR`` drop fed at the strap ends (own check)
+     - supply pin of header bank 1
+     - supply pin of microcode bank 0
+   * - power taken for that drop (own check)
+     - 117.3 mW
+     - 117.9 mW
+   * - density of met1 over the L (release 1.2 from runs record r36)
+     - 20.0%
+     - 20.1%
+   * - lowest window of li1, met1, met2, met3 and met4 (release 1.2 from
+       runs record r45)
+     - 9.6 / 16.2 / 3.7 / 1.7 / 4.1%
+     - 9.5 / 16.3 / 3.6 / 1.8 / 4.2%
+   * - highest window of met1, met2, met3 and met4 (release 1.2 from runs
+       record r45)
+     - 28.4 / 19.4 / 18.3 / 12.7%
+     - 28.5 / 19.3 / 18.4 / 12.8%
+   * - views' netlist with supplies against the GDS, instances / nets at the
+       top (release 1.2 from runs record r32)
+     - 28,453 / 29,244
+     - 28,727 / 29,499

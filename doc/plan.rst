@@ -787,6 +787,10 @@ through 30 cells within about 170 by 150 um, so they are deep in logic, not
 long in wire. Resizing the tree's cells in the clock round gained 0.146 ns
 and moved 51 more cells of release 1.1, and was not adopted (runs record
 r35). A shorter tree would need a new synthesis and placement of the cone.
+Release 1.2.7 rebuilt the layouts from a new netlist (see `Release 1.2.7
+rebuild`_), and the same tree again holds the worst paths of its balanced
+layout, ``data_s4[3]`` at +0.686 ns to ``data_s4[5]`` at +0.994 ns (run
+r53).
 
 Sign-off's ``rtl`` check, which compares each layout with the RTL itself,
 leaves bits 0 to 4 of ``data_s4`` undecided in all three engines and on all
@@ -1019,7 +1023,49 @@ on the same measure (the ECO round's own extraction), and 0.147 ns against
 0.132 ns at ff. The routed arrivals came out up to 0.12 ns later than
 planned where the planner had used weak drivers or new long wires, so the
 timer's estimates of new clock wires are optimistic. Four attempts have now
-missed the bound; it stays open with release 1.2's 0.327 ns as the best
-signed-off figure. A further attempt would need routed-wire figures before
+missed the bound. A further attempt would need routed-wire figures before
 it chooses its edits, such as a global route of the edited nets inside the
 planner.
+
+
+Release 1.2.7 rebuild
+---------------------
+
+Release 1.2.7 gives the SRAM clock pins a setup uncertainty of 0.60 ns
+beside their hold uncertainty (see `Timing budgets`_, SRAM hold margin). Synthesis
+reads the constraints and writes a new netlist under them, 20,962 cells
+against 20,812, so the three layouts are rebuilt from it by the same flow:
+release 1.0's stages, the two ECO rounds of 1.1 and the clock round of 1.2.
+Pins, outline and supply grid come out as before.
+
+On the new netlist the ECO round's setup repair sized up two loads of a
+small driver after design repair had run, and left it over the slew limit.
+The ECO rounds now run design repair again after setup repair, and setup
+repair once more after that.
+
+.. list-table:: Rebuilt layouts, sign-off run r53
+   :header-rows: 1
+
+   * - Layout
+     - Setup at ss (ns)
+     - Hold at ff (ns)
+     - Flop spread at ss (ns)
+   * - 1.0
+     - +1.204
+     - +0.073
+     - 0.401
+   * - 1.1, ECO
+     - +0.433
+     - +0.072
+     - 0.402
+   * - 1.2.7, balanced
+     - +0.686
+     - +0.072
+     - 0.325
+
+The clock round resized 13 tree cells and added 13 delay buffers, and the
+flop spread of 0.325 ns is the best signed-off figure so far, still above
+the 0.2 ns bound. Its latest flop is engine 0's ``data_s6[31]`` (4.482 ns)
+and its earliest the ingress skid read pointer on the free-running clock
+(4.157 ns). The causes given above for release 1.2 were not analysed again
+on this layout.
