@@ -571,3 +571,47 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r50_release_run.rst`
+   * - r51
+     - 0231f96
+     - ``make signoff`` with the SRAM clock pins at 0.40 ns of setup uncertainty: same netlists and DEFs as r49; sign-off's ``sdc`` fails ``uncertainty/func`` and ``uncertainty/shift``, ``hclk`` setup 0.4 ns against 0.6 ns; make stopped after the first sign-off run
+     - +1.448
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 
+     - 
+     - `r51_sram_setup_uncertainty.rst`
+   * - r52
+     - eb03ec3, then 1a02485 and b81fb3f
+     - ``make signoff`` with the SRAM clock pins at 0.60 ns: new netlist, three layouts rebuilt; ECO layout failed ``frozen`` (stale list) and ``electrical`` (13 pins over the slew limit); with a second design repair in the ECO rounds and the lists written anew, all three SIGNOFF PASS, own checks 51 of 51; ``runs/signoff.csv`` recorded
+     - +0.686
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 100 added, 13 resized, 6 moved
+     - cells 364,024
+     - `r52_sram_setup_rebuild.rst`
+   * - r53
+     - b81fb3f
+     - ``make signoff`` from a clean checkout to the three rebuilt layouts and their views, whole sign-off of each, own checks; all three SIGNOFF PASS, same netlists, DEFs and figures as r52, own checks 51 of 51
+     - +0.686
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 100 added, 13 resized, 6 moved
+     - cells 364,024
+     - `r53_clean_make_signoff.rst`
+   * - r54
+     - b81fb3f
+     - release run of 1.2.7 on the r53 build, SIGNOFF PASS
+     - +0.686
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 
+     - 
+     - `r54_release_run.rst`
