@@ -14,6 +14,10 @@ rebuilt the same way: clone the repository, check out the commit, run
      - Commit
      - Layouts that ``make signoff`` builds
      - Layout that ``make release`` judges
+   * - 1.2.7
+     - b81fb3f
+     - 1.0, 1.1 and 1.2, rebuilt from the netlist of 1.2.7's constraints
+     - 1.2.7 (``signoff/pec_cluster_clock.toml``)
    * - 1.2.6, 1.2.5, 1.2.4, 1.2.3, 1.2.2, 1.2.1, 1.2
      - 10c0851, d146d98, dc3f5c7, 2c7ebc8, 4503420, 2121d7c, 717994c
      - 1.0, 1.1 and 1.2
@@ -26,6 +30,72 @@ rebuilt the same way: clone the repository, check out the commit, run
      - 283b9d0
      - 1.0
      - 1.0 (``signoff/pec_cluster.toml``)
+
+Release 1.2.7
+-------------
+
+Release 1.2.7 gives the SRAM clock pins a setup uncertainty beside their
+hold uncertainty. The pins carried ``set_clock_uncertainty -hold 0.162``
+alone, and an uncertainty set on a pin takes the place of its clock's for
+the paths that end there, so every release up to 1.2.6 checked setup at the
+SRAM inputs with no uncertainty at all. The pins now carry ``-setup 0.60``
+as well. Only ``clk`` reaches them, whose own value is 0.40 ns, but
+sign-off's SDC check holds an uncertainty on a pin to the limit of every
+clock and failed ``uncertainty/func`` and ``uncertainty/shift`` at 0.40 ns
+against ``hclk``'s 0.6 ns (runs record r51). The SRAM inputs therefore carry
+0.20 ns more setup uncertainty than their clock needs.
+
+Synthesis reads the constraints and wrote a new netlist under the larger
+uncertainty, so the three layouts were rebuilt from it, with the same
+pins, outline and supply grid. The ECO round of 1.1 then left 13 pins over
+the slew limit, because its setup repair sized up loads of a small driver
+after design repair had run, and now runs design repair and setup repair
+once more. The frozen check's lists of swept and moved cells were written
+anew from the rebuilt rounds (runs record r52).
+
+The layout handed over is release 1.2.7's balanced layout, with new views.
+Its function is release 1.1's, as before.
+
+.. list-table:: Sign-off figures of the layout handed over
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (r29)
+     - 1.2.7 (r53)
+   * - worst setup at ss
+     - +0.625 ns
+     - +0.686 ns
+   * - worst hold at ff
+     - +0.090 ns
+     - +0.072 ns
+   * - flop spread of ``clk`` at ss
+     - 0.327 ns
+     - 0.325 ns
+   * - port skew of ``clk`` at ss
+     - 0.117 ns
+     - 0.176 ns
+   * - power on the workload
+     - 117.31 mW
+     - 117.86 mW
+   * - cell area
+     - 361,614 um2
+     - 364,024 um2
+
+At b81fb3f, ``make signoff`` from a clean checkout (run r53) built the
+netlists and layouts of r52 again, byte for byte, and gave SIGNOFF PASS for
+each layout, with ``sdc``, ``[frozen]`` and the record check passing and
+mutants 29 of 30 and 20 of 20 on each bench; all 51 own checks passed and
+make ended with exit 0, in 120 minutes. The release run (r54) gave SIGNOFF
+PASS. The CI run of b81fb3f passed 15 of 15 checks in 14 minutes.
+``runs/signoff.csv`` now holds the figures of the rebuilt layouts.
+
+Closed: ``pec_cluster:sdc:uncertainty/func``,
+``pec_cluster:sdc:uncertainty/shift``,
+``pec_cluster-clock:sdc:uncertainty/func``,
+``pec_cluster-clock:sdc:uncertainty/shift``,
+``pec_cluster-eco:sdc:uncertainty/func`` and
+``pec_cluster-eco:sdc:uncertainty/shift``, where the 20 SRAM clock pins had
+a hold uncertainty alone.
 
 Release 1.2.6
 -------------
