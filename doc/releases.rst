@@ -86,8 +86,10 @@ netlists and layouts of r52 again, byte for byte, and gave SIGNOFF PASS for
 each layout, with ``sdc``, ``[frozen]`` and the record check passing and
 mutants 29 of 30 and 20 of 20 on each bench; all 51 own checks passed and
 make ended with exit 0, in 120 minutes. The release run (r54) gave SIGNOFF
-PASS. The CI run of b81fb3f passed 15 of 15 checks in 14 minutes.
-``runs/signoff.csv`` now holds the figures of the rebuilt layouts.
+PASS. ``runs/signoff.csv`` now holds the figures of the rebuilt layouts,
+and a second release run against them (r55) passed as well. The CI runs
+of b81fb3f and of the declaration commit 48f33a3 passed 15 of 15 checks in
+14 and 13 minutes.
 
 Closed: ``pec_cluster:sdc:uncertainty/func``,
 ``pec_cluster:sdc:uncertainty/shift``,

@@ -615,3 +615,14 @@ and holds the figures that later runs are compared with.
      - 
      - 
      - `r54_release_run.rst`
+   * - r55
+     - b81fb3f with the ``runs/signoff.csv`` of 9545a25
+     - release run of 1.2.7 on the r53 build against the recorded figures, SIGNOFF PASS
+     - +0.686
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 
+     - 
+     - `r55_release_run_record.rst`

@@ -55,7 +55,7 @@ those figures are estimates.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
-| 1.2.7 | b81fb3f | All three layouts rebuilt from the netlist of constraints that give the SRAM clock pins a setup uncertainty beside their hold uncertainty, with new views; function as 1.2.6 | SIGNOFF PASS, own checks 51 of 51 (runs r53, r54) |
+| 1.2.7 | b81fb3f | All three layouts rebuilt from the netlist of constraints that give the SRAM clock pins a setup uncertainty beside their hold uncertainty, with new views; function as 1.2.6 | SIGNOFF PASS, own checks 51 of 51 (runs r53, r54, r55) |
 | 1.2.6 | 10c0851 | Release 1.2's layout and views, unchanged, with RTL whose `ID` gives the engine count in the two-engine build, proved equal to the layout | SIGNOFF PASS, own checks 51 of 51 (runs r49, r50) |
 | 1.2.5 | d146d98 | Release 1.2's layout and views, unchanged, with a bench run at a 20 MHz fabric clock that catches a surviving mutant, and an own check of metal density in 700 um windows | SIGNOFF PASS, own checks 49 of 49 (runs r46, r47) |
 | 1.2.4 | dc3f5c7 | Release 1.2's layout and views, unchanged, with an own proof of the 15 compare points that sign-off's `rtl` check leaves to random cycles | SIGNOFF PASS, own checks 45 of 45 (runs r42, r43) |
@@ -86,8 +86,10 @@ the same as run r52 byte for byte, and gave SIGNOFF PASS for each, with
 `sdc`, `[frozen]` and the record check passing; all 51 own checks passed and
 make ended with exit 0, in 120 minutes. The release run (r54) gave SIGNOFF
 PASS. The commits after b81fb3f change only the documents and the run
-records, `runs/signoff.csv` among them. The CI run of b81fb3f (`.ci/run` in an empty environment) passed
-15 of 15 checks in 14 minutes.
+records, `runs/signoff.csv` among them. A second release run (r55) against
+the figures recorded in r52 also gave SIGNOFF PASS. The CI runs of b81fb3f
+and of the declaration commit 48f33a3 (`.ci/run` in an empty environment)
+passed 15 of 15 checks in 14 and 13 minutes.
 
 ## Closed
 
